@@ -207,8 +207,10 @@ R = ceil(M / 16) + 1 for low priority, M being the entry's maximum length (a
 value above 1,518 is taken as 1,518). An output receives one frame at a time,
 and its requests are ordered by age: a request is younger than every request
 raised before it, and requests raised in the same cycle are ordered by
-ascending input port. An output grants its oldest waiting request once the
-output is free and its FIFO of that priority has at least R free words. A
+ascending input port. An output grants its oldest waiting request once its
+FIFO of that priority has at least R free words and the output is free. An
+output that is receiving a frame may also grant the next frame of the same
+input, which then follows the current one without a gap. A
 younger request never passes an older one at the same output. A request that
 an output has not granted within WAIT_LIMIT cycles of being raised is dropped
 at that output and counted in that output's DROP_WAIT.

@@ -116,7 +116,12 @@ The request protocols are the following.
 - After done with any set, the partition sends the frame on ``xbar_in``. Beats
   may have gaps where the reader has caught up with the writer. After done with
   any clear it discards the frame.
-- Every output that granted an input selects it until its last beat.
+- A port raises a request only while at most one earlier frame of that port
+  is still unsent, so at most two of its frames are granted and unfinished.
+- The top counts, per input, the frames started (done with any set) and the
+  frames whose last beat has passed the crossbar. An output granted to a frame
+  takes that input's beats only once every earlier frame of the input has
+  ended, and until the frame's own last beat.
 - ``egr_return_hp`` and ``egr_return_lp`` carry, per output and cycle, the words
   drained from the FIFO plus, at commit, the reservation less the words used,
   or at rollback the whole reservation. Over a frame's life they return exactly
@@ -164,7 +169,12 @@ output a free-word count per FIFO, a busy flag and its current input. The
 waiting and qualified vectors of each output are registered one cycle ahead,
 so the one-cycle loop is the pick of the oldest waiting request, the grant
 register, the free-word update and the age update. A grant sets the output
-busy until its frame's last beat leaves the crossbar register. An input's wait
+busy until its frame's last beat leaves the crossbar register. A busy output
+may hold one more grant, for the next frame of the input it is receiving from,
+since that input sends its frames in order. Back-to-back frames of one input to
+one output then cross without a gap, which the sustained workload needs: with
+frames of 64 to 1,518 bytes (198 beats on average) every cycle lost between
+frames costs half a percent of throughput. An input's wait
 counter starts when its request is raised, and its expiry drops the request at
 every output that has not granted it.
 
