@@ -1,0 +1,1319 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py   Testbench data files from the reference model
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import swc_model as m
+
+GENERATOR = "model/gen_cases.py"
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# ----------------------------------------------------------------------------
+# Record layouts shared with the testbench
+# ----------------------------------------------------------------------------
+
+FLAG_TUSER = 1 << 0
+FLAG_ODD_KEEP = 1 << 1
+FLAG_MAY_LOSE = 1 << 2
+FLAG_HIGH = 1 << 3
+FLAG_NO_ORDER = 1 << 4
+
+OP_END = 0x00
+OP_BEGIN = 0x01
+OP_WRITE = 0x02
+OP_READ = 0x03
+OP_SEND = 0x04
+OP_WAIT = 0x05
+OP_WAIT_IDLE = 0x06
+OP_CHECK_DELIVERED = 0x07
+OP_TREADY = 0x08
+OP_EXPECT_ORDER = 0x09
+OP_LOG_CLEAR = 0x0A
+OP_TIME_READ = 0x0B
+OP_WRITE_CREDIT = 0x0C
+OP_READ_CREDIT = 0x0D
+OP_WAIT_MARK = 0x0E
+OP_TIME_DIFF = 0x0F
+OP_MEASURE = 0x10
+OP_POL_CHECK = 0x11
+OP_POL_FIGURE = 0x12
+OP_CORE_RESET = 0x13
+OP_AXIL_RESET = 0x14
+OP_RACE = 0x15
+OP_SAME_CYCLE = 0x16
+OP_EXPECT_CUT = 0x17
+OP_NOTE = 0x18
+OP_CHECK_LAST = 0x19
+
+TREADY_LOW = 0
+TREADY_HIGH = 1
+TREADY_RANDOM = 2
+
+ANCHOR_NOW = 0
+ANCHOR_RELEASE = 1
+
+QUIET_CYCLES = 120
+
+AFDX_PREFIX = (0x03, 0x00, 0x00, 0x00)
+
+
+def payload_byte(seed, index):
+    value = (seed * 0x9E3779B1 + index * 0x85EBCA77) & 0xFFFFFFFF
+    value ^= value >> 15
+    return (value >> 8) & 0xFF
+
+
+def template_byte(frame_id, link, seed, index):
+    if index < 4:
+        return AFDX_PREFIX[index]
+    if index == 4:
+        return link >> 8 & 0xFF
+    if index == 5:
+        return link & 0xFF
+    if index == 6:
+        return frame_id >> 8 & 0xFF
+    if index == 7:
+        return frame_id & 0xFF
+    return payload_byte(seed, index)
+
+
+def frame_body(frame_id, link, seed, length):
+    body_length = max(length - 4, 0)
+    return bytes(template_byte(frame_id, link, seed, index) for index in range(body_length))
+
+
+def frame_bytes(frame_id, link, seed, length, fcs):
+    body = frame_body(frame_id, link, seed, length)
+    return body + fcs.to_bytes(4, "little")[:length - len(body)]
+
+
+def beats(length):
+    return max(m.ceil_div(length, 4), 1)
+
+
+# ----------------------------------------------------------------------------
+# Frames and cases
+# ----------------------------------------------------------------------------
+
+class Frame:
+    def __init__(self, port, start, length, link, seed, tuser, bad_fcs, odd_keep,
+                 outcome, out_mask, wait_drop, may_lose, no_order, dynamic):
+        self.port = port
+        self.start = start
+        self.length = length
+        self.link = link
+        self.seed = seed
+        self.tuser = tuser
+        self.bad_fcs = bad_fcs
+        self.odd_keep = odd_keep
+        self.forced_outcome = outcome
+        self.forced_mask = out_mask
+        self.wait_drop = wait_drop
+        self.may_lose = may_lose
+        self.no_order = no_order
+        self.dynamic = dynamic
+        self.frame_id = None
+        self.actual_start = None
+        self.outcome = None
+        self.out_mask = 0
+        self.priority = 0
+        self.fcs = 0
+
+    def record(self):
+        flags = 0
+        if self.tuser:
+            flags |= FLAG_TUSER
+        if self.odd_keep:
+            flags |= FLAG_ODD_KEEP
+        if self.may_lose:
+            flags |= FLAG_MAY_LOSE
+        if self.priority:
+            flags |= FLAG_HIGH
+        if self.no_order:
+            flags |= FLAG_NO_ORDER
+        value = (flags << 152 | (self.outcome or 0) << 148 | self.port << 128
+                 | (self.start & 0xFFFFFFFF) << 96 | self.length << 80 | self.link << 64
+                 | self.seed << 48 | self.out_mask << 32 | self.fcs)
+        return f"{value:040x}"
+
+
+class Case:
+    def __init__(self, name, max_cycles, description):
+        self.name = name
+        self.description = description
+        self.max_cycles = max_cycles
+        self.frames = []
+        self.pending = []
+        self.ops = []
+        self.seed = 1
+        self.registers = dict(m.RESET_VALUES)
+        self.table = {}
+        self.counters = {name: [0] * m.PORTS for name in m.COUNTER_NAMES}
+        self.hypotheses = [{"extra": extra, "now": 1000, "table": {}} for extra in (0, 20000)]
+        self.stale_links = set()
+
+    # operations
+    def op(self, code, a=0, b=0, c=0, d=0, e=0):
+        value = (code << 152 | (a & 0xFFFFFF) << 128 | (b & 0xFFFFFFFF) << 96
+                 | (c & 0xFFFFFFFF) << 64 | (d & 0xFFFFFFFF) << 32 | (e & 0xFFFFFFFF))
+        self.ops.append(f"{value:040x}")
+
+    def note(self, number):
+        self.op(OP_NOTE, b=number)
+
+    # registers
+    def tick_cycles(self):
+        return max(self.registers[m.REG_TICK_CYCLES] & 0xFFFF, 1)
+
+    def write(self, address, data, strobe=0xF, response=0):
+        self.op(OP_WRITE, address, data, strobe, response)
+        decoded = m.decode_address(address)
+        if decoded is None:
+            return
+        name, port = decoded
+        if port is not None or name == "POL_CYCLES":
+            if port is not None:
+                self.counters[name][port] = 0
+            return
+        word = address & 0xFFC
+        if word in m.WRITABLE_BITS:
+            merged = m.strobe_merge(self.registers[word], data, strobe)
+            self.registers[word] = merged & m.WRITABLE_BITS[word]
+        elif word == m.REG_TBL_CMD and (data & 3) in (1, 2) and (strobe & 1):
+            index = self.registers[m.REG_TBL_INDEX]
+            if data & 3 == m.TBL_CMD_WRITE:
+                word64 = self.registers[m.REG_TBL_DATA_HI] << 32 | self.registers[m.REG_TBL_DATA_LO]
+                self.set_entry(index, m.Entry.unpack(word64))
+            else:
+                entry = self.table.get(index, m.Entry())
+                self.registers[m.REG_TBL_DATA_HI] = entry.pack() >> 32
+                self.registers[m.REG_TBL_DATA_LO] = entry.pack() & 0xFFFFFFFF
+
+    def read(self, address, expected=None, mask=0xFFFFFFFF, response=0):
+        if expected is None:
+            expected = self.register_value(address)
+        self.op(OP_READ, address, expected, mask, response)
+
+    def register_value(self, address):
+        decoded = m.decode_address(address)
+        if decoded is None:
+            return 0
+        name, port = decoded
+        if port is not None:
+            return min(self.counters[name][port], m.COUNTER_MAX)
+        word = address & 0xFFC
+        if word == m.REG_TBL_CMD:
+            return 0
+        return self.registers.get(word, 0)
+
+    def set_entry(self, link, entry):
+        self.table[link] = entry.copy()
+        for hypothesis in self.hypotheses:
+            hypothesis["table"][link] = entry.copy()
+        self.stale_links.discard(link)
+
+    def table_write(self, link, entry):
+        self.write(m.REG_TBL_INDEX, link)
+        self.write(m.REG_TBL_DATA_LO, entry.pack() & 0xFFFFFFFF)
+        self.write(m.REG_TBL_DATA_HI, entry.pack() >> 32)
+        self.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
+
+    def table_read(self, link, expected=None, credit_known=True):
+        if expected is None:
+            expected = self.table.get(link, m.Entry())
+        self.write(m.REG_TBL_INDEX, link)
+        self.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
+        word = expected.pack()
+        self.registers[m.REG_TBL_DATA_HI] = word >> 32
+        self.registers[m.REG_TBL_DATA_LO] = word & 0xFFFFFFFF
+        self.read(m.REG_TBL_DATA_HI, word >> 32)
+        low_mask = 0xFFFFFFFF if credit_known and link not in self.stale_links else 0xFFE00000
+        self.read(m.REG_TBL_DATA_LO, word & 0xFFFFFFFF, low_mask)
+
+    def check_counters(self, ports=range(m.PORTS), names=m.COUNTER_NAMES):
+        for port in ports:
+            for name in names:
+                self.read(m.counter_address(name, port))
+
+    def clear_counters(self, ports=range(m.PORTS)):
+        for port in ports:
+            for name in m.COUNTER_NAMES:
+                self.write(m.counter_address(name, port), 0)
+
+    # frames
+    def frame(self, port, start, length, link, tuser=False, bad_fcs=False, odd_keep=False,
+              outcome=None, out_mask=None, wait_drop=0, may_lose=False, no_order=False,
+              dynamic=False, seed=None):
+        if seed is None:
+            seed = self.seed
+            self.seed = (self.seed * 1103515245 + 12345) & 0xFFFF
+        frame = Frame(port, start, length, link, seed, tuser, bad_fcs, odd_keep, outcome,
+                      out_mask, wait_drop, may_lose, no_order, dynamic)
+        self.pending.append(frame)
+        return frame
+
+    def send(self, anchor=ANCHOR_NOW):
+        batch = sorted(self.pending, key=lambda frame: (frame.start, frame.port))
+        self.pending = []
+        first = len(self.frames)
+        port_free = [None] * m.PORTS
+        for frame in batch:
+            frame.frame_id = len(self.frames)
+            self.frames.append(frame)
+            previous_end = port_free[frame.port]
+            frame.actual_start = frame.start if previous_end is None else max(frame.start, previous_end)
+            port_free[frame.port] = frame.actual_start + beats(frame.length)
+        self.evaluate(batch)
+        self.op(OP_SEND, 0, first, len(batch), anchor)
+        end = max((frame.actual_start + beats(frame.length) for frame in batch), default=0)
+        for hypothesis in self.hypotheses:
+            hypothesis["now"] += hypothesis["extra"] + end + QUIET_CYCLES
+        return batch
+
+    def evaluate(self, batch):
+        enable = self.registers[m.REG_RX_ENABLE]
+        tick = self.tick_cycles()
+        phases = sorted({0, tick // 2, tick - 1})
+        requests = []
+        for frame in batch:
+            frame.admitted = bool(enable >> frame.port & 1) and frame.forced_outcome != m.OUTCOME_FULL
+            body = frame_body(frame.frame_id, frame.link, frame.seed, frame.length)
+            good_fcs = m.crc32(body)
+            frame.fcs = (good_fcs ^ 0x00000100) if frame.bad_fcs else good_fcs
+            if frame.admitted and frame.length >= m.LINK_ID_END and not frame.dynamic:
+                requests.append(frame)
+
+        verdicts = None
+        for hypothesis in self.hypotheses:
+            for phase in phases:
+                table = {link: entry.copy() for link, entry in hypothesis["table"].items()}
+                items = []
+                for frame in requests:
+                    cycle = hypothesis["now"] + frame.actual_start + 1
+                    arrival = m.tick_time(cycle + m.ARRIVAL_STAMP_CYCLE, tick, phase)
+                    items.append((frame.actual_start + 1, frame.port, frame.link, arrival))
+                    entry = table.get(frame.link)
+                    if entry is not None and entry.gap and frame.link in self.stale_links:
+                        raise ValueError(f"{self.name}: link {frame.link} reused without a rewrite")
+                result = m.police_in_order(items, table)
+                margin_check(self.name, items, hypothesis["table"], result)
+                if verdicts is None:
+                    verdicts = result
+                    final_table = table
+                elif verdicts != result:
+                    raise ValueError(f"{self.name}: verdicts depend on timing")
+            hypothesis["table"] = table
+        verdict_of = {} if verdicts is None else {id(frame): verdict for frame, verdict in zip(requests, verdicts)}
+        for frame in requests:
+            entry = final_table.get(frame.link)
+            if entry is not None and entry.gap and verdict_of[id(frame)]:
+                self.stale_links.add(frame.link)
+
+        for frame in batch:
+            entry = self.table.get(frame.link) if frame.link < m.TABLE_ENTRIES else None
+            data = frame_bytes(frame.frame_id, frame.link, frame.seed, frame.length, frame.fcs)
+            checks = m.frame_checks(data, frame.tuser)
+            accept = verdict_of.get(id(frame), False)
+            outcome = m.frame_outcome(frame.admitted, checks, accept, entry, frame.length)
+            if frame.forced_outcome is not None:
+                outcome = frame.forced_outcome
+            frame.outcome = outcome
+            frame.priority = entry.priority if entry is not None else 0
+            mask = entry.mask if (entry is not None and outcome == m.OUTCOME_FORWARD) else 0
+            if frame.forced_mask is not None:
+                mask = frame.forced_mask
+            frame.out_mask = mask & ~frame.wait_drop
+            if frame.may_lose:
+                continue
+            self.counters["RX_FRAMES"][frame.port] += 1
+            counter = m.OUTCOME_COUNTER[outcome]
+            if counter:
+                self.counters[counter][frame.port] += 1
+            for output in range(m.PORTS):
+                if frame.out_mask >> output & 1:
+                    self.counters["TX_FRAMES"][output] += 1
+                if frame.wait_drop >> output & 1:
+                    self.counters["DROP_WAIT"][output] += 1
+
+    # bench control
+    def wait(self, cycles):
+        self.op(OP_WAIT, 0, cycles)
+
+    def wait_mark(self, cycles):
+        self.op(OP_WAIT_MARK, 0, cycles)
+
+    def wait_idle(self, quiet=QUIET_CYCLES):
+        self.op(OP_WAIT_IDLE, 0, quiet)
+
+    def check_delivered(self, batch):
+        if batch:
+            self.op(OP_CHECK_DELIVERED, 0, batch[0].frame_id, len(batch))
+
+    def tready(self, ports, mode, low_per_256=0):
+        mask = 0
+        for port in ports:
+            mask |= 1 << port
+        self.op(OP_TREADY, 0, mask, mode, low_per_256)
+
+    def expect_order(self, output, frames):
+        for position, frame in enumerate(frames):
+            self.op(OP_EXPECT_ORDER, output, position, frame.frame_id)
+
+    def core_reset(self, hold_cycles, write_address, write_data, read_address, flags=0):
+        anchored = sorted(self.pending, key=lambda frame: (frame.start, frame.port))
+        self.pending = []
+        first = len(self.frames)
+        for frame in anchored:
+            frame.frame_id = len(self.frames)
+            frame.actual_start = frame.start
+            self.frames.append(frame)
+        self.op(OP_SEND, 0, first, len(anchored), ANCHOR_RELEASE)
+        self.op(OP_CORE_RESET, hold_cycles, write_address, write_data, read_address, flags)
+        self.registers = dict(m.RESET_VALUES)
+        self.counters = {name: [0] * m.PORTS for name in m.COUNTER_NAMES}
+        self.table = {}
+        for hypothesis in self.hypotheses:
+            hypothesis["table"] = {}
+        self.stale_links = set()
+        self.write_in_first_cycle(write_address, write_data)
+        self.evaluate(anchored)
+        return anchored
+
+    def write_in_first_cycle(self, address, data):
+        word = address & 0xFFC
+        if word in m.WRITABLE_BITS:
+            self.registers[word] = data & m.WRITABLE_BITS[word]
+
+    def axil_reset(self, hold_cycles, mode, write_address, write_data, read_address):
+        self.op(OP_AXIL_RESET, hold_cycles, write_address, write_data, read_address, mode)
+        self.write_in_first_cycle(write_address, write_data)
+
+    def text(self):
+        lines = [f"// Generated by {GENERATOR} ({self.description}), do not edit"]
+        return lines
+
+    def finish(self):
+        self.op(OP_END)
+        self.ops.insert(0, None)
+        begin = (OP_BEGIN << 152 | self.max_cycles << 96 | len(self.frames) << 64)
+        self.ops[0] = f"{begin:040x}"
+
+
+def margin_check(name, items, table_before, verdicts, margin=16):
+    """Rejects a policing case whose verdict a few cycles of jitter could change.
+
+    Requests in the same cycle as the accept that set the credit are exact.
+    """
+    table = {link: entry.copy() for link, entry in table_before.items()}
+    last_accept = {}
+    order = sorted(range(len(items)), key=lambda k: (items[k][0], items[k][1]))
+    for k in order:
+        cycle, _, link, arrival = items[k]
+        entry = table.get(link)
+        if link >= m.TABLE_ENTRIES or entry is None or not entry.valid or entry.mask == 0:
+            continue
+        if entry.gap and last_accept.get(link) != cycle:
+            slack = m.signed_time(arrival - entry.credit) + entry.gap
+            if abs(slack) < margin:
+                raise ValueError(f"{name}: link {link} verdict within {margin} ticks of the limit")
+        accept, updated = m.police(entry, link, arrival)
+        if accept:
+            table[link] = updated
+            last_accept[link] = cycle
+
+
+def write_case(case, directory):
+    case.finish()
+    header = f"// Generated by {GENERATOR} from the reference model, do not edit ({case.description})\n"
+    with open(os.path.join(directory, f"{case.name}_ops.hex"), "w") as handle:
+        handle.write(header)
+        handle.write("\n".join(case.ops) + "\n")
+    with open(os.path.join(directory, f"{case.name}_frames.hex"), "w") as handle:
+        handle.write(header)
+        for frame in case.frames:
+            handle.write(frame.record() + "\n")
+        if not case.frames:
+            handle.write(f"{0:040x}\n")
+
+
+def entry(mask, priority=0, max_length=m.MAX_FRAME, gap=0, credit=0, valid=True):
+    return m.Entry(valid, mask, priority, max_length, gap, credit)
+
+
+def bit(*outputs):
+    value = 0
+    for output in outputs:
+        value |= 1 << output
+    return value
+
+
+# ----------------------------------------------------------------------------
+# Sustained workload
+# ----------------------------------------------------------------------------
+
+WORKLOAD_GAP = 8
+WORKLOAD_BEATS = 9600
+WORKLOAD_WINDOW_START = 2000
+WORKLOAD_WINDOW_CYCLES = 6000
+
+
+def workload_output(port):
+    return (5 * port + 3) % m.PORTS
+
+
+def workload_link(port):
+    return 0x100 + 17 * port
+
+
+def case_workload():
+    case = Case("workload", 40000, "sustained workload")
+    rng = random.Random(664)
+    for port in range(m.PORTS):
+        case.table_write(workload_link(port), entry(bit(workload_output(port)), 0, m.MAX_FRAME,
+                                                    WORKLOAD_GAP, 0))
+    for port in range(m.PORTS):
+        total = 0
+        while total < WORKLOAD_BEATS:
+            length = rng.randint(m.MIN_FRAME, m.MAX_FRAME)
+            case.frame(port, 0, length, workload_link(port))
+            total += beats(length)
+    batch = case.send()
+    case.op(OP_MEASURE, 0, WORKLOAD_WINDOW_START, WORKLOAD_WINDOW_CYCLES, 1500)
+    case.wait_idle(400)
+    case.check_delivered(batch)
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Policing latency and registers
+# ----------------------------------------------------------------------------
+
+def case_latency():
+    case = Case("latency", 40000, "policing latency and registers")
+
+    for address in (m.REG_ID, m.REG_TICK_CYCLES, m.REG_WAIT_LIMIT, m.REG_RX_ENABLE,
+                    m.REG_POL_CYCLES, m.REG_TBL_INDEX, m.REG_TBL_DATA_LO, m.REG_TBL_DATA_HI):
+        case.read(address)
+    case.read(m.REG_ID | 3)
+    for address in (0x004, 0x01C, 0x030, 0x0FC, 0x118, 0x2F8, 0x300, 0x7FC, 0xFFC):
+        case.read(address, 0)
+    case.write(0x030, 0xFFFFFFFF)
+    case.read(0x030, 0)
+    case.write(m.REG_ID, 0)
+    case.read(m.REG_ID)
+
+    case.write(m.REG_WAIT_LIMIT, 0x12345678, strobe=0b0001)
+    case.read(m.REG_WAIT_LIMIT)
+    case.write(m.REG_WAIT_LIMIT, 0x12345678, strobe=0b0010)
+    case.read(m.REG_WAIT_LIMIT)
+    case.write(m.REG_WAIT_LIMIT, 0xFFFF0A00)
+    case.read(m.REG_WAIT_LIMIT)
+    case.write(m.REG_TBL_INDEX, 0xFFFFFFFF)
+    case.read(m.REG_TBL_INDEX)
+    case.write(m.REG_TBL_DATA_LO, 0xA5C3_0F1E, strobe=0b0101)
+    case.read(m.REG_TBL_DATA_LO)
+    case.write(m.REG_TBL_DATA_HI | 2, 0x1234_5678)
+    case.read(m.REG_TBL_DATA_HI)
+    case.write(m.REG_TIME, 0x55)
+    case.write(m.REG_TICK_CYCLES, 0xFFFF0000)
+    case.read(m.REG_TICK_CYCLES)
+
+    # time base, TICK_CYCLES of 0 counts as 1
+    case.op(OP_TIME_READ, 0)
+    case.wait(1000)
+    case.op(OP_TIME_READ, 1)
+    case.op(OP_TIME_DIFF, 0, 1, 1000 - 40, 1000 + 40)
+    case.write(m.REG_TICK_CYCLES, 4)
+    case.op(OP_TIME_READ, 0)
+    case.wait(2000)
+    case.op(OP_TIME_READ, 1)
+    case.op(OP_TIME_DIFF, 0, 1, 500 - 20, 500 + 20)
+    case.write(m.REG_TICK_CYCLES, 1)
+
+    # table access
+    links = [0x003, 0x010, 0x155, 0x3FF]
+    for number, link in enumerate(links):
+        case.table_write(link, entry(bit(number * 4 + 2), number & 1, 200 + number, 0, 0x1F0F0 + number))
+    for link in links:
+        case.table_read(link)
+    case.write(m.REG_TBL_INDEX, links[0])
+    case.write(m.REG_TBL_DATA_LO, 0xDEADBEEF)
+    case.write(m.REG_TBL_CMD, 3)
+    case.write(m.REG_TBL_CMD, 0)
+    case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE, strobe=0)
+    case.read(m.REG_TBL_DATA_LO)
+    case.table_read(links[0])
+
+    # single frames, one bank after another
+    case.write(m.REG_POL_CYCLES, 0)
+    singles = [(0, 0x020), (5, 0x061), (10, 0x0A2), (15, 0x0E3), (3, 0x3FC), (12, 0x301)]
+    for port, link in singles:
+        assert m.table_bank(link) in range(4)
+        case.table_write(link, entry(bit((port + 7) % m.PORTS)))
+    for port, link in singles:
+        batch = [case.frame(port, 0, 64 + 4 * port, link)]
+        case.send()
+        case.wait_idle()
+        case.check_delivered(batch)
+        case.op(OP_POL_CHECK, 0, m.UNCONTENDED_VERDICT_CYCLE, m.UNCONTENDED_VERDICT_CYCLE)
+        case.write(m.REG_POL_CYCLES, 0)
+        case.read(m.REG_POL_CYCLES, 0)
+    case.op(OP_POL_FIGURE, 0, m.UNCONTENDED_VERDICT_CYCLE, m.REQUIRED_VERDICT_CYCLE)
+    case.check_counters([port for port, _ in singles] + [(port + 7) % m.PORTS for port, _ in singles])
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Policing verdicts
+# ----------------------------------------------------------------------------
+
+def case_police():
+    case = Case("police", 60000, "policing verdicts and counters")
+
+    # links without a usable entry
+    case.table_write(9, entry(bit(4)))
+    case.table_write(20, entry(0))
+    case.table_write(21, entry(bit(6), valid=False))
+    unusable = [(0, 77), (1, 1024), (2, 0xFFFF), (3, 0x0409), (4, 20), (5, 21), (6, 0x8000 | 9)]
+    batch = [case.frame(port, 40 * port, 100, link) for port, link in unusable]
+    batch.append(case.frame(7, 0, 100, 9))
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters(range(8))
+    case.note(1)
+
+    # account test with a gap of 400 ticks
+    case.table_write(40, entry(bit(9), 0, m.MAX_FRAME, 400, 0))
+    starts = [0, 100, 200, 450, 1300, 1350, 1400, 1850, 2300]
+    batch = [case.frame(8, start, 64, 40) for start in starts]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters([8, 9])
+    case.note(2)
+
+    # three ports in one cycle on one link, ascending port order
+    case.table_write(41, entry(bit(12), 0, m.MAX_FRAME, 1000, 0))
+    batch = [case.frame(port, 0, 80, 41) for port in (11, 1, 6)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters([1, 6, 11, 12])
+    case.note(3)
+
+    # ticks of five cycles
+    case.write(m.REG_TICK_CYCLES, 5)
+    case.table_write(42, entry(bit(13), 1, 300, 100, 0))
+    starts = [0, 200, 400, 1000, 1500, 1600, 2600]
+    batch = [case.frame(10, start, 120, 42) for start in starts]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters([10, 13])
+    case.write(m.REG_TICK_CYCLES, 1)
+    case.note(4)
+
+    # a gap of zero disables the account test
+    case.table_write(43, entry(bit(14), 0, 200, 0, 0x12345))
+    batch = [case.frame(12, 0, 64, 43) for _ in range(6)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters([12, 14])
+    case.table_read(43)
+    case.note(5)
+
+    # scrub of a credit in the past, none of a credit in the future
+    case.op(OP_TIME_READ, 0)
+    past = entry(bit(15), 0, m.MAX_FRAME, 50, 0)
+    future = entry(bit(15), 0, m.MAX_FRAME, 50, 0)
+    case.write(m.REG_TBL_INDEX, 44)
+    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, past.pack() & 0xFFFFFFFF, 0, -1000 & m.TIME_MASK)
+    case.write(m.REG_TBL_DATA_HI, past.pack() >> 32)
+    case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
+    case.write(m.REG_TBL_INDEX, 45)
+    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, future.pack() & 0xFFFFFFFF, 0, 300000)
+    case.write(m.REG_TBL_DATA_HI, future.pack() >> 32)
+    case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
+    case.table[44] = past
+    case.table[45] = future
+    batch = [case.frame(13, 0, 90, 45, outcome=m.OUTCOME_POLICE, out_mask=0, dynamic=True)]
+    case.send()
+    case.wait(3000)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.op(OP_TIME_READ, 1)
+    case.write(m.REG_TBL_INDEX, 44)
+    case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
+    case.read(m.REG_TBL_DATA_HI, past.pack() >> 32)
+    case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, past.pack() & 0xFFFFFFFF, 0, 0, 1)
+    case.write(m.REG_TBL_INDEX, 45)
+    case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
+    case.read(m.REG_TBL_DATA_HI, future.pack() >> 32)
+    case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, future.pack() & 0xFFFFFFFF, 0, 300000, 0)
+    case.check_counters([13, 15])
+    case.note(6)
+
+    # unwritten entries stay invalid after the power-up sweep
+    batch = [case.frame(14, 0, 64, link) for link in (0, 100, 513, 1023)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    for link in (0, 100, 513, 1023):
+        case.write(m.REG_TBL_INDEX, link)
+        case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
+        case.read(m.REG_TBL_DATA_HI, 0, 0x80000000)
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Lookup rate
+# ----------------------------------------------------------------------------
+
+def one_bank_links(count):
+    links = []
+    for link in range(1, m.TABLE_ENTRIES):
+        if m.table_bank(link) == 0:
+            links.append(link)
+        if len(links) == count:
+            return links
+    raise ValueError("not enough links in one bank")
+
+
+def case_lookup():
+    case = Case("lookup", 40000, "table lookup rate")
+    spread = [0x200 + 0x11 * port for port in range(m.PORTS)]
+    spread = []
+    for port in range(m.PORTS):
+        link = 0x200 + port
+        while m.table_bank(link) != port % 4 or link in spread:
+            link += 1
+        spread.append(link)
+    same = one_bank_links(m.PORTS)
+
+    for port in range(m.PORTS):
+        case.table_write(spread[port], entry(bit((port + 1) % m.PORTS)))
+        case.table_write(same[port], entry(bit((port + 2) % m.PORTS)))
+
+    def burst(links, count, per_lookup):
+        case.write(m.REG_POL_CYCLES, 0)
+        batch = [case.frame(port, 0, 64, links[port]) for port in range(count)]
+        case.send()
+        case.wait_idle()
+        case.check_delivered(batch)
+        latest = m.UNCONTENDED_VERDICT_CYCLE + per_lookup * (count - 1)
+        upper = m.REQUIRED_VERDICT_CYCLE + per_lookup * (count - 1)
+        case.op(OP_POL_CHECK, 0, min(latest, m.POL_CYCLES_MAX), min(upper, m.POL_CYCLES_MAX))
+
+    burst(spread, 16, 1)
+    case.note(1)
+    burst(same, 16, 2)
+    case.note(2)
+    burst(same, 11, 2)
+    case.note(3)
+    burst(spread, 8, 1)
+    case.note(4)
+
+    # sixteen requests for one link in one cycle
+    case.table_write(0x2AA, entry(bit(0, 15), 0, m.MAX_FRAME, 5000, 0))
+    case.write(m.REG_POL_CYCLES, 0)
+    batch = [case.frame(port, 0, 68, 0x2AA) for port in range(m.PORTS)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Multicast
+# ----------------------------------------------------------------------------
+
+def case_multicast():
+    case = Case("multicast", 60000, "multicast delivery and hold-and-wait")
+
+    case.table_write(0x050, entry(bit(1, 3, 5, 7, 9, 11, 13, 15)))
+    case.table_write(0x051, entry(0xFFFF, 1, 600))
+    case.table_write(0x052, entry(bit(0, 4, 8, 12), 0, 1000))
+    batch = []
+    batch.append(case.frame(0, 0, 200, 0x050))
+    batch.append(case.frame(6, 300, 600, 0x051))
+    batch.append(case.frame(12, 600, 999, 0x052))
+    batch.append(case.frame(2, 1000, 64, 0x051))
+    batch.append(case.frame(2, 1100, 1500, 0x050))
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.note(1)
+
+    # a multicast frame holds output 1 while output 5 is busy
+    case.table_write(0x060, entry(bit(5), 0, m.MAX_FRAME))
+    case.table_write(0x061, entry(bit(1, 5), 0, 300))
+    case.table_write(0x062, entry(bit(1), 0, 300))
+    case.op(OP_LOG_CLEAR)
+    long_frame = case.frame(9, 0, m.MAX_FRAME, 0x060)
+    multicast = case.frame(0, 100, 300, 0x061)
+    younger = case.frame(2, 150, 120, 0x062)
+    batch = case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.expect_order(1, [multicast, younger])
+    case.expect_order(5, [long_frame, multicast])
+    case.note(2)
+
+    # overlapping multicast frames behind a busy output
+    case.table_write(0x070, entry(bit(8), 0, m.MAX_FRAME))
+    case.table_write(0x071, entry(bit(6, 7, 8), 0, 400))
+    case.table_write(0x072, entry(bit(7, 8, 10), 1, 400))
+    case.table_write(0x073, entry(bit(11, 12), 0, 400))
+    case.table_write(0x074, entry(bit(12), 0, m.MAX_FRAME))
+    case.op(OP_LOG_CLEAR)
+    busy_8 = case.frame(12, 0, m.MAX_FRAME, 0x070)
+    busy_12 = case.frame(13, 0, m.MAX_FRAME, 0x074)
+    first = case.frame(3, 50, 400, 0x071)
+    second = case.frame(4, 50, 380, 0x072)
+    third = case.frame(5, 60, 256, 0x073)
+    fourth = case.frame(6, 60, 300, 0x073)
+    batch = case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.expect_order(7, [first, second])
+    case.expect_order(8, [busy_8, first, second])
+    case.expect_order(11, [third, fourth])
+    case.expect_order(12, [busy_12, third, fourth])
+    case.note(3)
+
+    # crossing multicast pairs from all ports
+    case.table_write(0x080, entry(bit(0, 1, 2, 3), 0, 256))
+    case.table_write(0x081, entry(bit(2, 3, 4, 5), 0, 256))
+    case.table_write(0x082, entry(bit(4, 5, 6, 7), 1, 256))
+    case.table_write(0x083, entry(bit(6, 7, 0, 1), 0, 256))
+    batch = []
+    for port in range(m.PORTS):
+        for repeat in range(3):
+            batch.append(case.frame(port, repeat * 70, 100 + 4 * port, 0x080 + (port + repeat) % 4))
+    case.send()
+    case.wait_idle(300)
+    case.check_delivered(batch)
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Strict priority
+# ----------------------------------------------------------------------------
+
+def case_priority():
+    case = Case("priority", 40000, "strict priority at the output")
+    case.table_write(0x030, entry(bit(4), 0, 256))
+    case.table_write(0x031, entry(bit(4), 1, 128))
+    case.tready([4], TREADY_LOW)
+    case.op(OP_LOG_CLEAR)
+    low = [case.frame(port, start, 200, 0x030) for port, start in ((0, 0), (1, 200), (0, 400), (2, 600))]
+    high = [case.frame(port, start, 100, 0x031) for port, start in ((3, 800), (1, 1000), (3, 1200))]
+    batch = case.send()
+    case.wait_mark(1700)
+    case.tready([4], TREADY_HIGH)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.expect_order(4, [low[0]] + high + low[1:])
+    case.note(1)
+
+    # no preemption of a frame being sent
+    case.table_write(0x032, entry(bit(6), 0, m.MAX_FRAME))
+    case.table_write(0x033, entry(bit(6), 1, 64))
+    case.op(OP_LOG_CLEAR)
+    first = case.frame(7, 0, m.MAX_FRAME, 0x032)
+    later_low = case.frame(9, 30, 300, 0x032)
+    later_high = case.frame(8, 100, 64, 0x033)
+    batch = case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.expect_order(6, [first, later_high, later_low])
+    case.note(2)
+
+    # mixed priorities from one input under random stalls
+    case.table_write(0x034, entry(bit(11), 0, 400))
+    case.table_write(0x035, entry(bit(11), 1, 400))
+    case.tready([11], TREADY_RANDOM, 128)
+    batch = []
+    for number in range(12):
+        batch.append(case.frame(5, number * 150, 100 + 25 * number, 0x034 + number % 2))
+    case.send()
+    case.wait_idle()
+    case.tready([11], TREADY_HIGH)
+    case.check_delivered(batch)
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Output FIFO full and the bounded wait
+# ----------------------------------------------------------------------------
+
+def case_full():
+    case = Case("full", 60000, "output FIFO full and the bounded wait")
+
+    # over-length frame into a nearly full high-priority FIFO
+    case.table_write(0x0F1, entry(bit(10), 1, 200))
+    case.table_write(0x0F2, entry(bit(10), 1, 64))
+    case.table_write(0x0F3, entry(bit(10), 1, 160))
+    fill_words = 9 * m.reservation_words(200, 1)
+    assert m.FIFO_WORDS - fill_words >= m.reservation_words(64, 1)
+    assert m.FIFO_WORDS - fill_words >= m.reservation_words(160, 1)
+    assert m.FIFO_WORDS - fill_words < m.reservation_words(160, 1) + m.reservation_words(64, 1)
+    case.tready([10], TREADY_LOW)
+    case.op(OP_LOG_CLEAR)
+    fill = [case.frame(port, 100 * port, 200, 0x0F1) for port in range(9)]
+    over = case.frame(9, 1000, m.MAX_FRAME, 0x0F2)
+    check = case.frame(11, 1500, 160, 0x0F3)
+    batch = case.send()
+    case.wait_mark(2500)
+    case.tready([10], TREADY_HIGH)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.expect_order(10, fill + [check])
+    case.check_counters([9, 10, 11])
+    case.note(1)
+
+    # two back-to-back maximum high-priority frames to an idle output
+    case.table_write(0x0E0, entry(bit(12), 1, m.MAX_FRAME))
+    assert 2 * m.reservation_words(m.MAX_FRAME, 1) > m.FIFO_WORDS
+    batch = [case.frame(13, 0, m.MAX_FRAME, 0x0E0) for _ in range(2)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters([12, 13])
+    case.note(2)
+
+    # the same with transmit stalled: the second waits WAIT_LIMIT and is dropped
+    wait_limit = 600
+    case.write(m.REG_WAIT_LIMIT, wait_limit)
+    case.tready([12], TREADY_LOW)
+    first = case.frame(13, 0, m.MAX_FRAME, 0x0E0)
+    second = case.frame(13, 0, m.MAX_FRAME, 0x0E0, wait_drop=bit(12))
+    batch = case.send()
+    raised = beats(m.MAX_FRAME) + 1 + m.UNCONTENDED_VERDICT_CYCLE
+    case.wait_mark(raised + wait_limit - 150)
+    case.read(m.counter_address("DROP_WAIT", 12), 0)
+    case.wait_mark(raised + wait_limit + 150)
+    case.read(m.counter_address("DROP_WAIT", 12), 1)
+    case.tready([12], TREADY_HIGH)
+    case.wait_idle()
+    later = [case.frame(13, 0, 300, 0x0E0)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch + later)
+    case.check_counters([12, 13])
+    case.note(3)
+
+    # back-to-back grants from several inputs, then a full input buffer
+    case.write(m.REG_WAIT_LIMIT, 0xFFFF)
+    case.table_write(0x0D0, entry(bit(14), 1, 400))
+    case.table_write(0x0D1, entry(bit(14), 1, m.MAX_FRAME))
+    case.table_write(0x0D2, entry(bit(15), 0, 100))
+    words = m.reservation_words(400, 1)
+    assert 5 * words <= m.FIFO_WORDS < 6 * words
+    case.tready([14], TREADY_LOW)
+    case.op(OP_LOG_CLEAR)
+    queued = [case.frame(port, port, 400, 0x0D0) for port in range(6)]
+    held = case.frame(6, 200, m.MAX_FRAME, 0x0D1)
+    refused = case.frame(6, 200 + beats(m.MAX_FRAME), 64, 0x0D2, outcome=m.OUTCOME_FULL, out_mask=0)
+    batch = case.send()
+    case.wait_mark(1800)
+    case.tready([14], TREADY_HIGH)
+    case.wait_idle()
+    accepted = [case.frame(6, 0, 64, 0x0D2)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch + accepted)
+    case.expect_order(14, queued + [held])
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Frame errors
+# ----------------------------------------------------------------------------
+
+def case_errors():
+    case = Case("errors", 40000, "frame errors and outcomes")
+
+    for port in range(m.PORTS):
+        case.table_write(0x200 + port, entry(bit((port + 8) % m.PORTS), port & 1))
+    case.table_write(0x222, entry(bit(10), 0, 2047))
+    case.table_write(0x223, entry(bit(11), 0, 200))
+    case.table_write(0x228, entry(bit(0), 0, m.MAX_FRAME, 300, 0))
+    case.write(m.REG_RX_ENABLE, 0xFFFF & ~bit(12))
+
+    link = lambda port: 0x200 + port
+    batch = []
+    batch.append(case.frame(0, 0, 100, link(0), bad_fcs=True))
+    batch.append(case.frame(0, 200, 100, link(0)))
+    batch.append(case.frame(1, 0, 100, link(1), tuser=True))
+    batch.append(case.frame(1, 200, 100, link(1)))
+    batch.append(case.frame(2, 0, 1600, 0x222))
+    batch.append(case.frame(2, 600, 1518, 0x222))
+    batch.append(case.frame(3, 0, 300, 0x223))
+    batch.append(case.frame(3, 200, 200, 0x223))
+    batch.append(case.frame(4, 0, 4, link(4)))
+    batch.append(case.frame(4, 100, 64, link(4)))
+    batch.append(case.frame(5, 0, 5, link(5)))
+    batch.append(case.frame(5, 100, 65, link(5)))
+    batch.append(case.frame(6, 0, 1, link(6)))
+    batch.append(case.frame(6, 100, 66, link(6)))
+    batch.append(case.frame(7, 0, 60, link(7)))
+    batch.append(case.frame(7, 100, 67, link(7)))
+    batch.append(case.frame(8, 0, 60, 0x228))
+    batch.append(case.frame(8, 100, 64, 0x228))
+    batch.append(case.frame(8, 200, 64, 0x228))
+    batch.append(case.frame(9, 0, 100, 0x3F0, bad_fcs=True))
+    batch.append(case.frame(9, 200, 100, link(9)))
+    batch.append(case.frame(10, 0, 40, 0x3F1))
+    batch.append(case.frame(10, 100, 8, link(10)))
+    batch.append(case.frame(10, 200, 100, link(10)))
+    batch.append(case.frame(11, 0, 100, link(11), odd_keep=True))
+    batch.append(case.frame(11, 200, 6, link(11)))
+    batch.append(case.frame(11, 300, 101, link(11)))
+    batch.append(case.frame(12, 0, 100, link(12)))
+    batch.append(case.frame(13, 0, 64, link(13)))
+    batch.append(case.frame(13, 100, 1518, link(13)))
+    batch.append(case.frame(14, 0, 63, link(14), bad_fcs=True))
+    batch.append(case.frame(14, 100, 1519, link(14)))
+    batch.append(case.frame(14, 600, 100, link(14)))
+    batch.append(case.frame(15, 0, 1700, link(15), bad_fcs=True, tuser=True))
+    batch.append(case.frame(15, 600, 100, link(15)))
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
+    case.note(1)
+
+    # receive enable restored, counters cleared by any write
+    case.write(m.REG_RX_ENABLE, 0xFFFF)
+    batch = [case.frame(12, 0, 100, link(12))]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters([12, 4])
+    case.check_counters([12])
+    case.write(m.counter_address("RX_FRAMES", 12), 0x1234, strobe=0)
+    case.write(m.counter_address("DROP_FULL", 12), 0xFFFFFFFF)
+    case.write(m.counter_address("TX_FRAMES", 4), 0)
+    case.check_counters([12, 4])
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Core reset
+# ----------------------------------------------------------------------------
+
+def case_core_reset():
+    case = Case("core_reset", 60000, "core reset in mid-traffic")
+
+    for port in range(8):
+        case.table_write(0x100 + port, entry(bit(port + 8), port & 1))
+    case.table_write(0x108, entry(bit(0)))
+    case.table_write(0x109, entry(bit(1)))
+    case.write(m.REG_TICK_CYCLES, 3)
+    case.write(m.REG_WAIT_LIMIT, 0x1234)
+    case.write(m.REG_RX_ENABLE, 0x7FFF)
+    case.write(m.REG_TBL_INDEX, 0x155)
+    case.write(m.REG_TBL_DATA_LO, 0x11111111)
+    case.write(m.REG_TBL_DATA_HI, 0x22222222)
+
+    traffic = []
+    for port in range(8):
+        for _ in range(2):
+            traffic.append(case.frame(port, 0, m.MAX_FRAME, 0x100 + port, may_lose=True))
+    cut = case.frame(8, 300, m.MAX_FRAME, 0x108, may_lose=True, out_mask=0)
+    batch = case.send()
+    case.wait_mark(600)
+    case.frame(9, 0, 100, 0x109)
+    first = case.core_reset(24, m.REG_WAIT_LIMIT, 0x0777, m.REG_ID, 1)
+    case.op(OP_CHECK_LAST, 0, m.ID_VALUE, 0xFFFFFFFF)
+    case.op(OP_EXPECT_CUT, 0, 0xFF00)
+    case.wait_idle()
+    case.check_delivered(batch + first)
+    for address in (m.REG_ID, m.REG_TICK_CYCLES, m.REG_WAIT_LIMIT, m.REG_RX_ENABLE,
+                    m.REG_POL_CYCLES, m.REG_TBL_INDEX, m.REG_TBL_DATA_LO, m.REG_TBL_DATA_HI):
+        case.read(address)
+    case.check_counters(range(10))
+    for link in (0x100, 0x103, 0x107, 0x108, 0x109):
+        case.write(m.REG_TBL_INDEX, link)
+        case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
+        case.read(m.REG_TBL_DATA_HI, 0, 0x80000000)
+
+    case.table_write(0x108, entry(bit(0)))
+    case.table_write(0x109, entry(bit(1)))
+    case.table_write(0x100, entry(bit(8)))
+    after = [case.frame(8, 0, 200, 0x108), case.frame(9, 0, 300, 0x109), case.frame(0, 10, 400, 0x100)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(after)
+    case.check_counters(range(10))
+    return case
+
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite reset
+# ----------------------------------------------------------------------------
+
+def case_axil_reset():
+    case = Case("axil_reset", 60000, "AXI4-Lite reset in mid-transaction")
+
+    for port in range(m.PORTS):
+        case.table_write(0x140 + port, entry(bit((port + 3) % m.PORTS), port & 1))
+    case.write(m.REG_TICK_CYCLES, 2)
+    case.write(m.REG_RX_ENABLE, 0xFFFF)
+    case.write(m.REG_TBL_INDEX, 0x0AB)
+    case.write(m.REG_TBL_DATA_LO, 0x76543210)
+    case.write(m.REG_TBL_DATA_HI, 0x0FEDCBA9)
+
+    batch = []
+    for port in range(m.PORTS):
+        start = 3 * port
+        for number in range(10):
+            length = 64 + (97 * (port + 3 * number)) % 700
+            batch.append(case.frame(port, start, length, 0x140 + port))
+            start += beats(length) + 20
+    case.send()
+    case.wait_mark(400)
+    case.axil_reset(10, 0, m.REG_WAIT_LIMIT, 0x0321, m.REG_ID)
+    case.op(OP_CHECK_LAST, 0, m.ID_VALUE, 0xFFFFFFFF)
+    case.wait_mark(1200)
+    case.axil_reset(6, 1, m.REG_TBL_DATA_LO, 0x0BADF00D, m.REG_TBL_DATA_LO)
+    case.op(OP_CHECK_LAST, 0, 0x0BADF00D, 0xFFFFFFFF)
+    case.wait_idle()
+    case.check_delivered(batch)
+    for address in (m.REG_TICK_CYCLES, m.REG_WAIT_LIMIT, m.REG_RX_ENABLE, m.REG_TBL_INDEX,
+                    m.REG_TBL_DATA_LO, m.REG_TBL_DATA_HI):
+        case.read(address)
+    for port in (0, 7, 15):
+        case.table_read(0x140 + port)
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Register writes that meet policing on one table entry
+# ----------------------------------------------------------------------------
+
+RACE_LINK = 0x0C5
+RACE_OLD_OUTPUT = 2
+RACE_NEW_OUTPUT = 3
+RACE_GAP = 16000
+RACE_OLD_CREDIT = 8000
+RACE_NEW_CREDIT = 6000
+RACE_OFFSETS = range(-22, 19)
+
+
+def case_table_race():
+    case = Case("table_race", 80000, "register writes against policing")
+    old = entry(bit(RACE_OLD_OUTPUT), 0, m.MAX_FRAME, RACE_GAP, 0)
+    new = entry(bit(RACE_NEW_OUTPUT), 0, m.MAX_FRAME, RACE_GAP, 0)
+    for offset in RACE_OFFSETS:
+        case.op(OP_TIME_READ, 0)
+        case.write(m.REG_TBL_INDEX, RACE_LINK)
+        case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, old.pack() & 0xFFFFFFFF, 0, RACE_OLD_CREDIT)
+        case.write(m.REG_TBL_DATA_HI, old.pack() >> 32)
+        case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
+        case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, new.pack() & 0xFFFFFFFF, 0, RACE_NEW_CREDIT)
+        case.write(m.REG_TBL_DATA_HI, new.pack() >> 32)
+        trial = case.frame(1, offset, 64, RACE_LINK, dynamic=True, no_order=True)
+        follow = case.frame(1, 0, 64, RACE_LINK, dynamic=True, no_order=True)
+        case.pending = []
+        case.frames.append(trial)
+        trial.frame_id = len(case.frames) - 1
+        case.frames.append(follow)
+        follow.frame_id = len(case.frames) - 1
+        for frame in (trial, follow):
+            frame.actual_start = frame.start
+            frame.admitted = True
+            body = frame_body(frame.frame_id, frame.link, frame.seed, frame.length)
+            frame.fcs = m.crc32(body)
+            frame.outcome = 0
+        trial.out_mask = bit(RACE_OLD_OUTPUT, RACE_NEW_OUTPUT)
+        follow.out_mask = bit(RACE_NEW_OUTPUT)
+        case.op(OP_RACE, RACE_LINK, trial.frame_id, follow.frame_id,
+                RACE_OLD_OUTPUT << 8 | RACE_NEW_OUTPUT, offset & 0xFFFFFFFF)
+        case.table[RACE_LINK] = new
+
+    # a write and a read of one register in the same cycle
+    for address, data in ((m.REG_TBL_DATA_LO, 0x13579BDF), (m.REG_WAIT_LIMIT, 0x0000BEEF),
+                          (m.REG_TICK_CYCLES, 0x00000002), (m.REG_TBL_INDEX, 0x00000155),
+                          (m.REG_TBL_DATA_HI, 0x2468ACE0)):
+        case.op(OP_SAME_CYCLE, address, data, m.WRITABLE_BITS[address])
+        case.write_in_first_cycle(address, data)
+    for address in (m.REG_TBL_DATA_LO, m.REG_WAIT_LIMIT, m.REG_TICK_CYCLES):
+        case.read(address)
+    case.op(OP_SAME_CYCLE, m.counter_address("RX_FRAMES", 1), 0, 0xFFFFFFFF)
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Seeded random mix
+# ----------------------------------------------------------------------------
+
+STALL_LOW_PER_256 = 64
+STALL_FACTOR = 1.6
+RANDOM_FRAMES = 240
+POLICE_MARGIN = 24
+
+
+def case_random(seed):
+    case = Case(f"random_{seed}", 150000, f"random mix, seed {seed}")
+    rng = random.Random(seed * 7919 + 11)
+    case.write(m.REG_WAIT_LIMIT, 0xFFFF)
+
+    # table: policed links belong to one port, so their requests keep port order
+    links = {}
+    home = {}
+    for number in range(24):
+        link = 0x300 + 5 * number
+        kind = rng.random()
+        if kind < 0.65:
+            mask = bit(rng.randrange(m.PORTS))
+        elif kind < 0.9:
+            mask = bit(*rng.sample(range(m.PORTS), rng.randint(2, 4)))
+        else:
+            mask = rng.randrange(1, 0x10000)
+        priority = rng.randrange(2)
+        max_length = rng.choice([m.MAX_FRAME, m.MAX_FRAME, 1200, 800, 400, 256, 128])
+        gap = rng.choice([0, 0, 0, 300, 500, 800]) if number < 20 else rng.choice([200, 400])
+        links[link] = entry(mask, priority, max_length, gap, 0)
+        if gap:
+            home[link] = rng.randrange(m.PORTS)
+    for link, item in links.items():
+        case.table_write(link, item)
+    invalid_links = [0x3F8, 0x2000]
+    shared_links = [link for link in links if link not in home]
+
+    # schedule: outputs are served one frame at a time at the stalled drain rate
+    case.tready(range(m.PORTS), TREADY_RANDOM, STALL_LOW_PER_256)
+    port_ready = [rng.randrange(50) for _ in range(m.PORTS)]
+    output_free = [0.0] * m.PORTS
+    credit = {}
+    for _ in range(RANDOM_FRAMES):
+        port = rng.randrange(m.PORTS)
+        choice = rng.random()
+        own = [link for link, owner in home.items() if owner == port]
+        if choice < 0.03:
+            link = rng.choice(invalid_links)
+        elif choice < 0.25 and own:
+            link = rng.choice(own)
+        else:
+            link = rng.choice(shared_links)
+        item = links.get(link)
+        limit = item.max_length if item else m.MAX_FRAME
+        if rng.random() < 0.5:
+            length = rng.randint(m.MIN_FRAME, min(200, limit))
+        else:
+            length = rng.randint(m.MIN_FRAME, limit)
+        tuser = bad_fcs = odd_keep = False
+        error = rng.random()
+        if error < 0.06:
+            bad_fcs = True
+        elif error < 0.09:
+            tuser = True
+        elif error < 0.11:
+            length = rng.randint(6, 63)
+        elif error < 0.13:
+            length = rng.randint(1, 5)
+        elif error < 0.15 and limit >= m.MAX_FRAME:
+            length = rng.randint(m.MAX_FRAME + 1, 1600)
+        elif error < 0.18 and limit < m.MAX_FRAME:
+            length = rng.randint(limit + 1, min(limit + 100, m.MAX_FRAME))
+        elif error < 0.22:
+            odd_keep = length % 4 == 0
+
+        start = port_ready[port]
+        accept = True
+        if item is not None and item.gap and length >= m.LINK_ID_END:
+            arrival = start + 1 + m.ARRIVAL_STAMP_CYCLE
+            if link in credit:
+                slack = arrival - credit[link] + item.gap
+                if abs(slack) < POLICE_MARGIN:
+                    start += POLICE_MARGIN - slack
+                    arrival = start + 1 + m.ARRIVAL_STAMP_CYCLE
+                    slack = arrival - credit[link] + item.gap
+                accept = slack >= 0
+                if accept:
+                    credit[link] = max(arrival, credit[link]) + item.gap
+            else:
+                credit[link] = arrival + item.gap
+
+        finish = start + beats(length) + rng.randint(8, 120)
+        crosses = item is not None and item.valid and length >= m.MIN_FRAME and accept
+        if crosses:
+            ready = start + 2 + m.UNCONTENDED_VERDICT_CYCLE
+            outputs = [output for output in range(m.PORTS) if item.mask >> output & 1]
+            grant = max([ready] + [output_free[output] for output in outputs])
+            if grant - ready > 120:
+                delay = int(grant - ready - 120)
+                start += delay
+                finish += delay
+                ready += delay
+            grant = max([ready] + [output_free[output] for output in outputs])
+            sent = min(length, item.max_length, m.MAX_FRAME)
+            for output in outputs:
+                output_free[output] = grant + beats(sent) * STALL_FACTOR + 30
+            finish = max(finish, int(grant) + beats(length) - 60)
+        if length < m.MIN_FRAME:
+            finish = max(finish, start + beats(length) + 40)
+        case.frame(port, start, length, link, tuser=tuser, bad_fcs=bad_fcs, odd_keep=odd_keep)
+        port_ready[port] = finish
+
+    batch = case.send()
+    case.wait_idle(300)
+    case.tready(range(m.PORTS), TREADY_HIGH)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+CASES = {
+    "workload": case_workload,
+    "latency": case_latency,
+    "police": case_police,
+    "lookup": case_lookup,
+    "multicast": case_multicast,
+    "priority": case_priority,
+    "full": case_full,
+    "errors": case_errors,
+    "core_reset": case_core_reset,
+    "axil_reset": case_axil_reset,
+    "table_race": case_table_race,
+    "random_1": lambda: case_random(1),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench data files.")
+    parser.add_argument("--out", default=CASE_DIR)
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for name in arguments.cases:
+        case = CASES[name]()
+        write_case(case, arguments.out)
+        print(f"{name}: {len(case.frames)} frames, {len(case.ops)} operations")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,351 @@
+# ============================================================================
+# test_model.py   Tests of the reference model and case generator
+# ============================================================================
+
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import gen_cases as g
+import swc_model as m
+
+# ----------------------------------------------------------------------------
+# CRC-32
+# ----------------------------------------------------------------------------
+
+CRC_CHECK_VALUES = [
+    (b"", 0x00000000),
+    (b"a", 0xE8B7BE43),
+    (b"abc", 0x352441C2),
+    (b"123456789", 0xCBF43926),
+    (b"message digest", 0x20159D7F),
+    (b"The quick brown fox jumps over the lazy dog", 0x414FA339),
+]
+
+
+@pytest.mark.parametrize("text, expected", CRC_CHECK_VALUES)
+def test_crc32_check_values(text, expected):
+    assert m.crc32(text) == expected
+    assert m.crc32_bitwise(text) == expected
+
+
+def test_crc32_rejects_wrong_value():
+    assert m.crc32(b"123456789") != 0xCBF43927
+    assert m.crc32(b"123456788") != 0xCBF43926
+
+
+def test_fcs_residue():
+    body = bytes(range(60))
+    frame = body + m.fcs_bytes(body)
+    assert m.fcs_good(frame)
+    assert m.crc32(frame) == 0x2144DF1C
+    damaged = bytearray(frame)
+    damaged[10] ^= 0x01
+    assert not m.fcs_good(bytes(damaged))
+
+
+# ----------------------------------------------------------------------------
+# Link ID, bank and frame checks
+# ----------------------------------------------------------------------------
+
+def test_link_id_bytes_4_and_5():
+    frame = bytes([0x03, 0, 0, 0, 0x12, 0x34, 0, 0])
+    assert m.link_id(frame) == 0x1234
+    assert m.link_id(frame[:5]) is None
+
+
+@pytest.mark.parametrize("link, bank", [(0, 0), (1, 1), (4, 1), (5, 0), (0x0F, 0),
+                                        (0x100, 1), (0x3FF, 3), (0x155, 1), (0x2AA, 2)])
+def test_table_bank(link, bank):
+    assert m.table_bank(link) == bank
+
+
+def test_bank_hash_spreads_neighbours():
+    assert sorted(m.table_bank(link) for link in range(4)) == [0, 1, 2, 3]
+    assert len(g.one_bank_links(16)) == 16
+    assert all(m.table_bank(link) == 0 for link in g.one_bank_links(16))
+
+
+def test_last_keep():
+    assert [m.last_keep_bytes(keep) for keep in (1, 3, 7, 15)] == [1, 2, 3, 4]
+    assert m.last_keep_bytes(0b1010) == 4
+    assert m.last_keep_bytes(0) == 4
+
+
+def good_frame(length, link=0x0105):
+    return g.frame_bytes(7, link, 99, length, m.crc32(g.frame_body(7, link, 99, length)))
+
+
+def test_frame_checks_clean():
+    checks = m.frame_checks(good_frame(64))
+    assert not any(checks.values())
+    assert not any(m.frame_checks(good_frame(1518)).values())
+
+
+def test_frame_checks_each_fault():
+    assert m.frame_checks(good_frame(5))["fragment"]
+    assert not m.frame_checks(good_frame(6))["fragment"]
+    assert m.frame_checks(good_frame(63))["runt"]
+    assert m.frame_checks(good_frame(1519))["over_length"]
+    assert m.frame_checks(good_frame(100), mac_error=True)["mac_error"]
+    damaged = bytearray(good_frame(100))
+    damaged[-1] ^= 0x80
+    assert m.frame_checks(bytes(damaged))["crc"]
+
+
+def test_entry_length():
+    item = m.Entry(True, 1, 0, 200, 0, 0)
+    assert not m.entry_length_error(200, item)
+    assert m.entry_length_error(201, item)
+
+
+# ----------------------------------------------------------------------------
+# Entry format
+# ----------------------------------------------------------------------------
+
+def test_entry_pack_fields():
+    item = m.Entry(True, 0x8001, 1, 1518, 0x3FFF, 0x1FFFFF)
+    word = item.pack()
+    assert word >> 63 == 1
+    assert word >> 47 & 0xFFFF == 0x8001
+    assert word >> 46 & 1 == 1
+    assert word >> 35 & 0x7FF == 1518
+    assert word >> 21 & 0x3FFF == 0x3FFF
+    assert word & 0x1FFFFF == 0x1FFFFF
+    assert m.Entry.unpack(word) == item
+
+
+def test_entry_single_fields():
+    assert m.Entry(True).pack() == 1 << 63
+    assert m.Entry(mask=1).pack() == 1 << 47
+    assert m.Entry(priority=1).pack() == 1 << 46
+    assert m.Entry(max_length=1).pack() == 1 << 35
+    assert m.Entry(gap=1).pack() == 1 << 21
+    assert m.Entry(credit=1).pack() == 1
+
+
+# ----------------------------------------------------------------------------
+# Account test and policing
+# ----------------------------------------------------------------------------
+
+def test_account_one_frame_early_then_one_per_gap():
+    gap = 100
+    passed, credit = m.account_test(1000, 0, gap)
+    assert passed and credit == 1100
+    passed, credit = m.account_test(1000, credit, gap)
+    assert passed and credit == 1200
+    passed, unchanged = m.account_test(1099, credit, gap)
+    assert not passed and unchanged == 1200
+    passed, credit = m.account_test(1100, credit, gap)
+    assert passed and credit == 1300
+
+
+def test_account_gap_zero_disables():
+    passed, credit = m.account_test(5, 1_000_000, 0)
+    assert passed
+
+
+def test_account_wraps_modulo_2_21():
+    gap = 50
+    passed, credit = m.account_test(m.TIME_MASK - 10, m.TIME_MASK - 20, gap)
+    assert passed and credit == (m.TIME_MASK - 10 + gap) & m.TIME_MASK
+    passed, credit = m.account_test(5, credit, gap)
+    assert passed
+    assert credit == (m.TIME_MASK - 10 + 2 * gap) & m.TIME_MASK
+
+
+def test_account_far_future_credit_fails():
+    passed, _ = m.account_test(1000, 1000 + 5000, 1000)
+    assert not passed
+
+
+def test_police_rules():
+    item = m.Entry(True, 0x0010, 0, 1518, 0, 0)
+    assert m.police(item, 5, 100)[0]
+    assert not m.police(item, 1024, 100)[0]
+    assert not m.police(item, 0xFFFF, 100)[0]
+    assert not m.police(None, 5, 100)[0]
+    assert not m.police(m.Entry(False, 0x10), 5, 100)[0]
+    assert not m.police(m.Entry(True, 0), 5, 100)[0]
+
+
+def test_police_same_cycle_ascending_port():
+    table = {41: m.Entry(True, 1, 0, 1518, 1000, 0)}
+    requests = [(10, 11, 41, 500), (10, 1, 41, 500), (10, 6, 41, 500)]
+    assert m.police_in_order(requests, table) == [False, True, True]
+    assert table[41].credit == 2500
+
+
+def test_scrub_only_past_credits():
+    assert m.scrub(100, 5000) == 5000
+    assert m.scrub(5000, 5000) == 5000
+    assert m.scrub(6000, 5000) == 6000
+    assert m.scrub((5000 - m.TIME_HALF) & m.TIME_MASK, 5000) == (5000 - m.TIME_HALF) & m.TIME_MASK
+    assert m.scrub((5000 - m.TIME_HALF + 1) & m.TIME_MASK, 5000) == 5000
+
+
+def test_scrub_changes_no_verdict():
+    for credit in (0, 900, 1000):
+        for arrival in (1000, 1100, 1900):
+            scrubbed = m.scrub(credit, 1000)
+            assert m.account_test(arrival, credit, 300) == m.account_test(arrival, scrubbed, 300)
+
+
+def test_tick_time():
+    assert m.tick_time(0, 1) == 0
+    assert m.tick_time(99, 0) == 99
+    assert m.tick_time(99, 10) == 9
+    assert m.tick_time(99, 10, 1) == 10
+
+
+# ----------------------------------------------------------------------------
+# Outcomes and counters
+# ----------------------------------------------------------------------------
+
+CLEAN = {"fragment": False, "runt": False, "over_length": False, "crc": False, "mac_error": False}
+
+
+def checks_with(**faults):
+    result = dict(CLEAN)
+    result.update(faults)
+    return result
+
+
+def test_outcome_order():
+    item = m.Entry(True, 1, 0, 200, 0, 0)
+    assert m.frame_outcome(False, checks_with(runt=True), False, item, 60) == m.OUTCOME_FULL
+    assert m.frame_outcome(True, checks_with(runt=True), False, item, 60) == m.OUTCOME_FRAGMENT_RUNT
+    assert m.frame_outcome(True, checks_with(fragment=True, runt=True), False, item, 4) == m.OUTCOME_FRAGMENT_RUNT
+    assert m.frame_outcome(True, checks_with(crc=True), False, item, 100) == m.OUTCOME_POLICE
+    assert m.frame_outcome(True, checks_with(crc=True), True, item, 100) == m.OUTCOME_ERROR
+    assert m.frame_outcome(True, checks_with(mac_error=True), True, item, 100) == m.OUTCOME_ERROR
+    assert m.frame_outcome(True, checks_with(over_length=True), True, item, 1600) == m.OUTCOME_ERROR
+    assert m.frame_outcome(True, CLEAN, True, item, 201) == m.OUTCOME_ERROR
+    assert m.frame_outcome(True, CLEAN, True, item, 200) == m.OUTCOME_FORWARD
+
+
+def test_counter_addresses():
+    assert m.counter_address("RX_FRAMES", 0) == 0x100
+    assert m.counter_address("DROP_WAIT", 0) == 0x114
+    assert m.counter_address("TX_FRAMES", 15) == 0x104 + 0x20 * 15
+    assert m.decode_address(0x2F4) == ("DROP_WAIT", 15)
+    assert m.decode_address(0x118) is None
+    assert m.decode_address(0x003) == ("ID", None)
+    assert m.decode_address(0x300) is None
+
+
+def test_strobe_merge():
+    assert m.strobe_merge(0x00000A00, 0x12345678, 0b0001) == 0x00000A78
+    assert m.strobe_merge(0xFFFFFFFF, 0, 0b1010) == 0x00FF00FF
+    assert m.strobe_merge(0x1, 0x2, 0) == 0x1
+
+
+def test_admission():
+    assert m.admitted(0, 0, True)
+    assert m.admitted(m.BUFFER_BYTES - m.MAX_FRAME, 7, True)
+    assert not m.admitted(m.BUFFER_BYTES - m.MAX_FRAME + 1, 0, True)
+    assert not m.admitted(0, m.DESC_DEPTH, True)
+    assert not m.admitted(0, 0, False)
+
+
+# ----------------------------------------------------------------------------
+# Reservation, arbitration and transmit order
+# ----------------------------------------------------------------------------
+
+def test_reservation_words():
+    assert m.reservation_words(1518, 1) == 191
+    assert m.reservation_words(1518, 0) == 96
+    assert m.reservation_words(2047, 1) == 191
+    assert m.reservation_words(64, 1) == 9
+    assert m.reservation_words(64, 0) == 5
+    assert m.stored_words(65, 0) == 6
+
+
+def test_two_maximum_high_frames_do_not_fit():
+    assert 2 * m.reservation_words(m.MAX_FRAME, 1) > m.FIFO_WORDS
+
+
+def test_grant_sequence_never_passes_older():
+    requests = [(5, 3, "big", 1, 200), (5, 1, "first", 1, 50), (6, 0, "small", 1, 5)]
+    granted, waiting = m.grant_sequence(requests, {0: 256, 1: 256}, None)
+    assert granted == ["first", "big", "small"]
+    assert waiting == []
+    granted, waiting = m.grant_sequence(requests, {0: 256, 1: 100}, None)
+    assert granted == ["first"]
+    assert waiting == ["big", "small"]
+
+
+def test_transmit_order_strict_priority():
+    committed = [(0, 0, "L1"), (1, 0, "L2"), (2, 1, "H1"), (3, 0, "L3"), (4, 1, "H2")]
+    assert m.transmit_order(committed, "L1") == ["L1", "H1", "H2", "L2", "L3"]
+    assert m.transmit_order(committed) == ["H1", "H2", "L1", "L2", "L3"]
+
+
+# ----------------------------------------------------------------------------
+# Generator
+# ----------------------------------------------------------------------------
+
+def test_payload_matches_reference_values():
+    assert g.payload_byte(0, 0) == 0
+    assert [g.payload_byte(1, index) for index in range(8, 12)] == [
+        g.payload_byte(1, 8), g.payload_byte(1, 9), g.payload_byte(1, 10), g.payload_byte(1, 11)]
+    assert g.payload_byte(0x1234, 100) == (((0x1234 * 0x9E3779B1 + 100 * 0x85EBCA77) & 0xFFFFFFFF)
+                                           ^ (((0x1234 * 0x9E3779B1 + 100 * 0x85EBCA77) & 0xFFFFFFFF) >> 15)) >> 8 & 0xFF
+
+
+def test_generated_frame_has_good_fcs():
+    for length in (6, 64, 65, 66, 67, 1518):
+        assert m.fcs_good(good_frame(length))
+        assert len(good_frame(length)) == length
+
+
+def test_workload_permutation_has_no_fixed_point():
+    outputs = [g.workload_output(port) for port in range(m.PORTS)]
+    assert sorted(outputs) == list(range(m.PORTS))
+    assert all(output != port for port, output in enumerate(outputs))
+
+
+def test_workload_frames_all_forwarded():
+    case = g.case_workload()
+    assert all(frame.outcome == m.OUTCOME_FORWARD for frame in case.frames)
+    for port in range(m.PORTS):
+        frames = [frame for frame in case.frames if frame.port == port]
+        assert sum(g.beats(frame.length) for frame in frames) >= g.WORKLOAD_BEATS
+        assert all(64 <= frame.length <= 1518 for frame in frames)
+    assert g.WORKLOAD_WINDOW_START + g.WORKLOAD_WINDOW_CYCLES < g.WORKLOAD_BEATS
+
+
+def test_police_case_outcomes():
+    case = g.case_police()
+    gap_frames = [frame for frame in case.frames if frame.link == 40]
+    assert [frame.outcome for frame in gap_frames] == [5, 5, 3, 5, 5, 5, 3, 5, 5]
+    same_cycle = sorted((frame for frame in case.frames if frame.link == 41), key=lambda f: f.port)
+    assert [frame.outcome for frame in same_cycle] == [5, 5, 3]
+
+
+def test_errors_case_runt_charges_credit():
+    case = g.case_errors()
+    port_8 = [frame.outcome for frame in case.frames if frame.port == 8]
+    assert port_8 == [m.OUTCOME_FRAGMENT_RUNT, m.OUTCOME_FORWARD, m.OUTCOME_POLICE]
+
+
+def test_margin_check_rejects_close_verdict():
+    case = g.Case("probe", 1000, "probe")
+    case.table_write(40, g.entry(1, 0, 1518, 400, 0))
+    case.frame(0, 0, 64, 40)
+    case.frame(0, 100, 64, 40)
+    case.frame(0, 405, 64, 40)
+    with pytest.raises(ValueError):
+        case.send()
+
+
+def test_every_case_builds():
+    for name, build in g.CASES.items():
+        case = build()
+        case.finish()
+        assert case.ops[-1].startswith("00")
+        assert all(len(line) == 40 for line in case.ops)
+        assert all(len(frame.record()) == 40 for frame in case.frames)
