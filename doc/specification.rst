@@ -181,7 +181,7 @@ every output that has not granted it.
 3.3 Crossbar
 ------------
 
-Each crossbar output selects one of 16 inputs of 38 bits (data, keep, valid,
+Each crossbar output selects one of 16 inputs of 39 bits (data, keep, valid,
 last, good) by a one-hot select from its arbiter, and registers the result in
 the top directly above the destination partition, together with the frame's
 priority and reservation. The registered beat enters the partition's input
@@ -241,3 +241,314 @@ Mode ``func`` is the functional mode. Mode ``shift`` holds ``scan_en`` at 1; eve
 clock gate passes the clock through its test enable and the resets are held
 inactive. Scan chains are stitched per level and per clock domain, so no chain
 needs a lockup latch.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The die is twice as wide as it is tall. The four partitions stand side by side
+along the south edge, ``u_port_group0`` at the west, each with its south edge
+on the MAC pins. The top's own logic fills a strip along the north edge. Above
+each partition the strip holds that partition's four output arbiters and
+crossbar outputs. The policer, the table banks, the register block and the
+AXI4-Lite slave sit at the centre of the strip, under the AXI4-Lite pins.
+
+The main sizes are derived in the table below. The channels lie between
+neighbouring partitions and between the partitions and the strip.
+
+=====================  ==================  ========================================
+Quantity               Value               Derivation
+=====================  ==================  ========================================
+SRAM per partition     11,236 um2          8 x 16.72 x 42.00 + 4 x 16.72 x 84.00
+Cells per partition    about 4,000 um2     22,000 cells at about 0.18 um2
+Partition core         about 29,000 um2    (11,236 + 4,000) / 0.53
+Strip height           82 um               Wires at the centre cut (6.2)
+Channel width          8 um                At most 12 um allowed
+Partition outline      about 141 x 204 um  4 w + 3 x 8 = 2 (h + 8 + 82)
+Die outline            about 588 x 294 um  Four partitions, channels and strip
+=====================  ==================  ========================================
+
+The mean cell area of 0.18 um2 lies between the kit's two-input NAND (0.09 um2)
+and its scan flop (0.36 um2). The outline equation makes the die's width (four
+partitions and three channels) twice its height (one partition, one channel and
+the strip), with w times h equal to the partition core. These figures are derived
+again from the first placed netlists of both levels and are frozen at RTL
+freeze.
+
+6.2 Top strip
+-------------
+
+The strip's height is set by the wires that run east to west through it. Over
+the partitions M1 to M6 belong to the partitions, M7 runs north to south and
+M8 and M9 carry power, so the long east-west wires of the top use M4 and M6
+in the strip. M2 is left to the strip's own cells. The wires at the centre cut
+are counted from the partition interface of section 2 in the table below.
+
+================================  ==============================================  =====
+Group                             Count                                           Wires
+================================  ==============================================  =====
+Crossbar inputs                   16 inputs x 39 bits                             624
+Arbitration requests              16 x (8 far mask bits, valid, priority, 9-bit   304
+                                  reservation)
+Grants and drops                  128 input-output pairs x 2                      256
+Policing of the far half          8 ports x (17 request and 30 verdict bits)      376
+Age order                         Upper triangle of the 16 x 16 matrix            120
+Events and configuration          8 ports x 11 event bits, and configuration      100
+Total                                                                             1,780
+================================  ==============================================  =====
+
+M4 has a 48 nm pitch (20.8 tracks per um) and M6 a 64 nm pitch (15.6 tracks per
+um), together 36.5 tracks per um of strip height. Long wires are planned at 60%
+of the tracks, because pin access, the strip's own cells and the vias to the
+power mesh need the rest. The 1,780 wires then need 81 um, and the strip is
+planned at 82 um.
+
+The four table banks obstruct M1 to M4 over their full 42 um height. A cut
+through a bank keeps 82 x 15.6 + 40 x 20.8 = 2,110 tracks, so the same wires
+take 84% of them. The banks are placed in one row at the strip's north edge,
+centred on the die, so that the 40 um below them keep M4. The first global
+route of the top must show no overflow across the bank row. If it does, the
+strip is raised to 106 um, which restores 60% through the banks.
+
+6.3 Partition
+-------------
+
+Each port has a lane from south to north, 35 um wide (141 um over four ports).
+Its three SRAMs stand in one column of 42 + 42 + 84 = 168 um at the east side
+of the lane. The macros are placed unrotated (R0), because their pins lie on
+M4 along the west edge and must face the lane's logic, which has the remaining
+18 um of the lane's width. The column stands at the lane's south end and
+leaves about 36 um at the north. The ingress sits at the south, next to the
+MAC pins. The descriptor queue (the largest unit), the buffer reader and the
+egress write sit at the north, next to the crossbar pins. The egress drain
+returns south to ``mac_tx``.
+
+6.4 Pins
+--------
+
+The pin sides of both levels are listed in the table below. The MAC pin order
+is a hand-off view, described in the integration notes.
+
+===========  =====  =====  ======  ================================================
+Level        Edge   Pins   Layer   Content
+===========  =====  =====  ======  ================================================
+switch_core  South  1,264  M5      MAC receive and transmit, port 0 at the west
+switch_core  North  133    M5      AXI4-Lite (106), clocks and resets, scan, at the
+                                   centre
+port_group   South  316    M5      MAC pins of its four ports, each directly above
+                                   its die pin
+port_group   North  785    M3, M5  Top-facing ports of section 2, clock, resets
+                                   and scan
+===========  =====  =====  ======  ================================================
+
+The south edge holds 79 pins per port in a 35 um lane, one pin per 0.45 um. The
+partition's north edge holds 5.6 pins per um, so its pins alternate between
+M3 and M5.
+
+6.5 Layers and clock trunks
+---------------------------
+
+The routing layers and the clock trunk layers of each level are given in the
+table below.
+
+===========  ========  ============  =================================================
+Level        Signals   Clock trunks  Power
+===========  ========  ============  =================================================
+port_group   M1 to M6  M5, M6        Rails on M1 and M2, straps on M5 and M6, pins
+                                     on M6
+switch_core  M1 to M7  M6, M7        Mesh on M7 to M9 landing on the partitions' M6
+                                     pins, fed at bump points on M9
+===========  ========  ============  =================================================
+
+M8 and M9 carry power only. The ``clk`` pin is at the centre of the north edge.
+The top's trunk runs south on M7 into the strip, east and west along it on M6,
+and drops to the ``clk`` pin at the middle of each partition's north edge.
+Inside a partition the trunk runs south on M5 and branches east and west on M6
+to the four lanes. ``axil_clk`` has a short trunk on M6 and M7 from its pin,
+next to ``clk``, to the AXI4-Lite slave. Clock wire from the root to the last
+buffer level stays on the trunk layers, apart from vias and pin access.
+
+7. Timing budgets
+=================
+
+7.1 Cycle
+---------
+
+Every level is closed at the slow corner with the figures in the table below.
+The SRAM figures rest on the typical-only view and are estimates.
+
+=============================  ==========  ======================================
+Item                           Value       Note
+=============================  ==========  ======================================
+Core clock period              970 ps      ``axil_clk`` 1,940 ps
+Setup uncertainty              30 ps       Hold uncertainty 8 ps
+Late cell derate               1.113       OCV of 5% times the aging derate 1.06
+Cell delay available           about 845   (970 - 30) / 1.113, in ps at nominal
+Maximum transition             120 ps      60 ps on clock nets
+SRAM clock to output           240 ps      218 ps typical, derated by 10%
+SRAM setup and hold            55 ps       50 ps typical, derated by 10%
+=============================  ==========  ======================================
+
+7.2 Port budgets
+----------------
+
+The port budgets are counted from the mean clock arrival at the port registers,
+so the clock tree balances those registers and their skew from the mean counts
+against the budget. Every port of both levels is registered. The budget of
+each interface is split between the levels as in the table below, where the
+inside figure is the time left from the pin to the first register, or from the
+last register to the pin, after the uncertainty.
+
+=======================  ===========  ========  ========  ===================================
+Interface                Level        Outside   Inside    Derivation
+=======================  ===========  ========  ========  ===================================
+MAC, per port            switch_core  390 ps    550 ps    970 - 390 - 30
+MAC, per port            port_group   430 ps    510 ps    Top's 40 ps from die pin to
+                                                          partition pin
+AXI4-Lite                switch_core  1,050 ps  860 ps    1,940 - 1,050 - 30
+Top-facing ports         port_group   790 ps    150 ps    970 - 30 - 150
+=======================  ===========  ========  ========  ===================================
+
+The top's share of a MAC path is short because each die pin lies directly below
+its partition pin. A top-facing partition port leaves 790 ps to the top
+between a partition's boundary register and the top's register.
+
+7.3 Long routes
+---------------
+
+The longest route is a crossbar input. It leaves a partition's boundary
+register, runs up to about 500 um along the strip to the slice of its
+destination, passes a 16:1 selection and is registered there. The kit gives M4
+about 20 ohm and 0.19 fF per um. A repeater every 100 um then drives about
+20 fF, which takes about 70 ps at the slow corner, and the wire adds about
+20 ps. The 500 um cost about 450 ps, or 500 ps with the derate. With about
+150 ps for the four levels of the selection and 20 ps of setup, the path takes
+about 670 ps of the top's 790 ps. This is an estimate until the first
+placement of the top.
+
+The policing request and verdict cross between a partition and the policer at
+the centre in cycles 2 to 3 and 6 to 7 of section 3.1, over at most about
+320 um from lane 0 of ``u_port_group0``. The arbiter's one-cycle loop of
+section 3.2 and the policer's issue pick stay inside the strip.
+
+7.4 AXI4-Lite crossing
+----------------------
+
+Paths between ``core_clk`` and ``axil_clk`` are timed as synchronous, with
+``axil_clk`` arriving at its port 30 ps to 120 ps after ``clk``. The offset is
+applied as early and late source latency, which gives the windows in the table
+below.
+
+================================  =============================  ================================
+Direction                         Setup                          Hold
+================================  =============================  ================================
+``core_clk`` to ``axil_clk``      970 + 30 - 30 = 970 ps         At least 120 + 8 = 128 ps of path
+``axil_clk`` to ``core_clk``      970 - 120 - 30 = 820 ps        30 - 8 = 22 ps of margin from the
+                                                                 offset
+================================  =============================  ================================
+
+Hold buffers on the ``core_clk`` to ``axil_clk`` paths are expected, because
+the late ``axil_clk`` edge can take data launched by the same ``clk`` edge.
+Every crossing runs from register to register within one core cycle through
+the request and acknowledge pair of section 5, so the crossing needs no
+multicycle or false path.
+
+7.5 Policing latency
+--------------------
+
+The policing verdict must be in the descriptor within 9 cycles of the beat
+that completes the link ID, without contention. The budget of section 3.1
+writes it in cycle 8 and keeps cycle 9 spare. If the first placement needs one
+more register on the request or the verdict crossing, the verdict still
+arrives in cycle 9.
+
+8. Power and IR drop
+====================
+
+The core has one supply, ``VDD``, with ``VSS`` as its ground. The corners are
+listed in the table below.
+
+======  =======  ===========  =================================
+Corner  Supply   Temperature  Use
+======  =======  ===========  =================================
+SS      0.63 V   100 C        Setup closure, long-life derate
+TT      0.70 V   25 C         Typical views, SRAM models
+FF      0.77 V   0 C          Hold closure
+======  =======  ===========  =================================
+
+Static IR drop is limited to 2% per rail. The drops of the two levels add, so
+the limit is shared as in the table below. The top takes the larger share,
+because its mesh carries the current of the whole die from the bump points to
+every partition, while a partition's straps carry only its own current from
+the pins above them.
+
+===========  =====  ================
+Level        Share  At 0.63 V
+===========  =====  ================
+port_group   0.6%   3.8 mV per rail
+switch_core  1.4%   8.8 mV per rail
+===========  =====  ================
+
+The analysis takes every macro as active, at the powers in the table below.
+These powers rest on the SRAMs' typical-only views, so the IR-drop figures are
+estimates.
+
+===========  ======================  ========================  ======
+Level        256x64 at 2.0 mW        256x128 at 3.5 mW         Total
+===========  ======================  ========================  ======
+port_group   8, 16.0 mW              4, 14.0 mW                30 mW
+switch_core  4, 8.0 mW (own)         none                      8 mW
+Die          36, 72.0 mW             16, 56.0 mW               128 mW
+===========  ======================  ========================  ======
+
+The power of the logic is taken from the activity of the sustained workload.
+
+9. Verification
+===============
+
+The reference model in ``model/`` implements the rules of the interface
+document and generates the test cases in ``tests/cases/``. The self-checking
+testbench drives the top ``switch_core`` and is written from the interface
+document and this specification. Its runs are listed in the table below. All
+runs together must finish within 40 s, because the gate-level simulation and
+the mutant runs repeat them.
+
+======================  ==============================================================
+Run                     Checks
+======================  ==============================================================
+``+test=workload``      Sustained workload, throughput, activity for power
+``+test=latency``       Policing latency without contention, POL_CYCLES
+``+test=police``        Account test, gap violations, gap 0, credit scrub
+``+test=lookup``        Link IDs of 1,024 and above, invalid entries, bank rates
+``+test=multicast``     Frames to several outputs, age order across outputs
+``+test=priority``      Strict priority drain
+``+test=full``          Admission drops, FIFO reservation, wait limit with mac_tx
+                        stalled
+``+test=errors``        Fragment, runt, over-length, CRC, MAC error and entry length
+``+test=core_reset``    Core reset alone in mid-traffic, first access after it
+``+test=axil_reset``    AXI4-Lite reset alone in mid-traffic, first access after it
+``+test=table_race``    Register accesses that meet a lookup of the same entry
+``+test=random``        Random traffic, masks, priorities and register accesses
+======================  ==============================================================
+
+The workload offers back-to-back low-priority unicast frames on all 16 inputs,
+each input sending to its own fixed output, with lengths uniform from 64 to
+1,518 bytes and table settings under which no frame is policed away. The
+workload's table settings are added here when the testbench fixes them. The
+two figures that sign-off judges are given in the table below.
+
+=======================  ========  ===================================================
+Line printed             Limit     Measured
+=======================  ========  ===================================================
+FIGURE beats_per_cycle   >= 15.0   Beats sent on ``mac_tx`` per cycle, summed over the
+                                   16 outputs, in the workload's steady state
+FIGURE policing_cycles   <= 9      Largest verdict latency in the latency run
+=======================  ========  ===================================================
+
+The steady state runs from the cycle in which every output has sent its first
+frame to the cycle in which the last frame is offered. Only the latency run
+prints ``FIGURE policing_cycles``, because a figure printed by the workload run
+would be taken first. Each finding of the design review names the run that
+covers it.

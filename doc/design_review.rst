@@ -1,0 +1,241 @@
+.. ===========================================================================
+.. design_review.rst   Design review findings and their fixes
+.. ===========================================================================
+
+=========================================
+Amsonia-SWC switching core: design review
+=========================================
+
+The plan (Amsonia-SWC architecture) was reviewed against the Amsonia-SWC
+requirements before design work began. Concrete cases were worked through it
+step by step and its area, pin and timing budgets were recomputed, so every
+finding below comes with the case that fails.
+
+1. Findings on the plan
+=======================
+
+The findings on the plan, their fixes and the runs that cover them are given
+in the table below. Section numbers refer to the specification and the
+interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - East-west wires at the top can use only M2, M4 and M6. A strip of
+       24 um offers 875 tracks on M4 and M6, while about 1,800 wires cross the
+       centre cut (640 crossbar inputs, 320 arbitration requests, 256 grants
+       and drops, and the policing and age order).
+     - High
+     - The strip height is derived from the wire count (82 um, specification
+       6.2), which gives partitions of about 141 x 204 um and a die of about
+       588 x 294 um. The arrival time is stamped in the top, so no time base
+       crosses the die.
+     - First placement and first global route of the top, with no overflow in
+       the strip and the wire count at the centre cut in the run record.
+   * - R2
+     - A low-priority FIFO has 16 words free and ``mac_tx`` is stalled. A frame
+       of a link whose maximum length is 64 bytes is granted, but its source
+       sends 1,518 bytes (95 words), and 79 words of committed frames are
+       overwritten. Rollback cannot restore them. A free-word count that is
+       two cycles old fails the same way with words still in flight.
+     - High
+     - The top keeps a free-word count per output FIFO and reserves R words at
+       the grant. Words come back as they drain, and the unused part at commit
+       or rollback. A frame is cut at its maximum length and marked bad.
+     - ``+test=full`` (over-length frame into a nearly full FIFO with
+       ``mac_tx`` stalled, committed frames leave intact),
+       ``+test=errors``, ``+test=workload`` (back-to-back grants).
+   * - R3
+     - Two back-to-back 1,518-byte high-priority frames go to an idle output.
+       The first reserves 191 of the 256 words and cannot drain before it
+       commits, so the second finds 65 words free and is dropped at once.
+     - High
+     - A request without room waits while the output drains, and is dropped
+       only after WAIT_LIMIT cycles (2,560 after reset), counted in
+       DROP_WAIT. The second frame qualifies once 126 words have drained.
+     - ``+test=full`` (both frames delivered, and with ``mac_tx`` stalled the
+       second dropped after the limit and counted), ``+test=priority``.
+   * - R4
+     - A lookup of link 12 reads its entry in cycle 4. A register write
+       changes the entry's destination mask in cycle 5 and is answered OKAY.
+       The lookup's write-back of the whole word in cycle 7 restores the old
+       mask.
+     - High
+     - Register reads and writes of the table take issue slots in the
+       policer's stream, and forwarding orders them against lookups
+       (interface 3.2).
+     - ``+test=table_race`` (a write at every offset from cycle 3 to cycle 8
+       of a lookup of the same entry, the written value stands and the credit
+       is charged once).
+   * - R5
+     - Link 0x0409 indexes entry 9 and is forwarded with link 9's mask and
+       credit. After power-up an unwritten entry holds a random mask.
+     - High
+     - The full 16-bit link ID is checked and 1,024 and above drop. Each entry
+       has a valid bit, and a sweep clears every valid bit after each core
+       reset before the readies rise.
+     - ``+test=lookup`` (link IDs 1,024 and 0xFFFF, an unwritten entry),
+       ``+test=core_reset`` (entries invalid after the reset).
+   * - R6
+     - A one-beat frame ends before its link ID is complete. It sends no
+       policing request and gets no verdict, so its descriptor never leaves
+       the head of the queue and the port stalls.
+     - High
+     - A fragment gets a local drop verdict, frees its descriptor and buffer
+       space and is counted in DROP_ERROR.
+     - ``+test=errors`` (one-beat, two-beat and 60-byte frames, then normal
+       traffic on the same port).
+   * - R7
+     - A registered ready is still high in the first cycle of reset. An
+       AXI4-Lite handshake completes on the edge where the core reset
+       arrives. After the reset the rest of a cut frame is taken as a new
+       frame.
+     - Medium
+     - The reset sequencer lowers the readies and ``cfg_run`` two core cycles
+       (one ``axil_clk`` period) before the logic's reset, and raises them
+       after the logic and the table sweep are done. A receive port discards
+       up to the next ``mac_rx_tlast``. The transmit MAC treats a core reset
+       as the end of a frame (integration notes).
+     - ``+test=core_reset``, ``+test=axil_reset`` (each reset alone in
+       mid-traffic, an access in the first cycle after it ends, a reset
+       released inside a receive frame).
+   * - R8
+     - With every link ID in one bank, the read and the write-back share the
+       bank and lookups run at one per two cycles.
+     - Medium
+     - The bank is chosen by a hash of link ID bit pairs, and the issue picks
+       a request whose bank is free. The one-bank rate is stated (interface
+       2.3). At 0.5 lookups per cycle it is above the 0.23 that 16 ports need
+       at line rate (16 x 14.88 million minimum frames per second at
+       1.031 GHz).
+     - ``+test=lookup`` (one lookup per cycle with IDs spread over the banks,
+       one per two cycles with all in one bank).
+   * - R9
+     - A ``core_clk`` register at an AXI4-Lite output launches at 970 ps and
+       the ``axil_clk`` capture is at 1,940 ps, which leaves 970 ps, less than
+       the 1,050 ps outside the core.
+     - Medium
+     - Every AXI4-Lite port is registered on ``axil_clk`` at the boundary,
+       with a registered copy of the core reset state for the readies.
+     - First placement of the top and sign-off timing of the ``s_axil``
+       ports in mode ``func``.
+   * - R10
+     - The outside divider delays ``axil_clk`` by its clock-to-output, about
+       50 ps at FF and 100 ps at SS. Aligned waveforms hide this, so a
+       ``core_clk`` to ``axil_clk`` path of 60 ps meets hold in the analysis
+       but not against a 100 ps offset.
+     - Medium
+     - The integration notes state an offset of 30 ps to 120 ps, and every
+       mode's constraints apply it as early and late source latency on
+       ``axil_clk`` (specification 7.4).
+     - Sign-off timing with the offset applied, hold between the domains
+       repaired against it.
+   * - R11
+     - With the standard's gaps, all 1,024 links each sending a 1,518-byte
+       frame every 1 ms offer 0.38 beats per cycle to the whole switch, so the
+       workload cannot reach 15.0 without policing drops. Counted in core
+       cycles, a 128 ms gap needs 27 bits and the entry cannot hold it.
+     - Medium
+     - A programmable tick (TICK_CYCLES) drives the time base. Gap and credit
+       are held in ticks and fit the 64-bit entry, and a one-cycle tick gives
+       gaps of a few cycles for test. The workload uses table settings under
+       which no frame is policed away (specification 9).
+     - ``+test=workload`` (no policing drops), ``+test=police`` (a gap
+       violation is dropped and counted).
+
+2. Findings on the specification's choices
+==========================================
+
+The specification settles some points that the plan leaves open or words
+differently. The cases that these choices answer were worked through in the
+same way and are given in the table below. R16 and R17 follow from the
+one-grant-ahead rule and the floorplan of specification section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R12
+     - The plan grants the oldest qualified request. Multicast frames A (older)
+       and B both go to outputs X and Y. A is high priority with R = 191, and
+       Y's high-priority FIFO has 100 words free. B is low priority with
+       R = 96, and Y's low-priority FIFO has 200 words free. Y grants B and X
+       grants A. A cannot start without Y, and B cannot start while X holds
+       A. Both outputs stay idle until the wait limit (2,560 cycles) drops A
+       at Y and, if B was raised within a frame time of A, B at X.
+     - High
+     - An output grants only its oldest waiting request, once that request
+       qualifies, so a younger request never passes an older one
+       (interface 2.4). Y then waits for room for A, and B follows.
+     - ``+test=multicast`` (this case), ``+test=random``.
+   * - R13
+     - The sustained workload falls short of 15.0 beats per cycle when an
+       output is granted only once it is free. From grant to first beat a
+       frame takes about seven cycles through the boundary registers, which
+       costs 3.5% at 198 beats per frame on average. The backlog then grows,
+       and the admission rule (room for 1,518 bytes in a 2 KB buffer) turns it
+       into whole-frame drops worth about another 3%, leaving about 14.96
+       beats per cycle.
+     - High
+     - An output that is receiving from an input may hold one grant ahead, for
+       that input's next frame, so such frames cross back to back
+       (specification 3.2).
+     - ``+test=workload`` (FIGURE beats_per_cycle at least 15.0).
+   * - R14
+     - The account credit is a 21-bit time. With a tick of 7.82 us
+       (TICK_CYCLES of 8,060), a link with a 128-tick gap that is silent for
+       8.3 s (1,061,700 ticks) finds t - C = 1,061,572, which reads as
+       -1,035,580. Its next frame is dropped, and since a drop leaves the
+       entry unchanged the link is dropped for about another 8.1 s.
+     - High
+     - A background scrub sets the credit to the time base wherever it lies
+       in the past by less than 2^20 ticks. This changes no verdict
+       (interface 2.3).
+     - ``+test=police`` (an entry written with its credit 2^20 - 50 ticks in
+       the past at TICK_CYCLES of 100 is read back moved to the time base,
+       and a frame 60 ticks later is accepted).
+   * - R15
+     - A runt can only be known after its link ID has gone out for policing.
+       A 60-byte frame completes its link ID on beat 2 (cycle 0) and ends on
+       beat 15. Holding the request until the frame is known to reach 64
+       bytes (beat 16) would put the verdict at cycle 22, against the 9
+       required.
+     - Low
+     - No fix. The specification departs from the plan here: a runt whose
+       link ID is complete is policed, and an accept charges its credit. It
+       is then dropped locally and counted in DROP_ERROR (interface 2.6).
+       A good frame on the same link within one gap can be policed away.
+     - ``+test=errors`` (a runt followed by a good frame on the same link).
+   * - R16
+     - Output X is receiving frame F1 from input 0. Input 5 raises G (outputs
+       X and Z), then input 0 raises F2 (outputs X and Z). If X grants F2
+       ahead, Z grants G, its oldest. F2 waits for Z and G waits for X, which
+       holds F2's grant, until the wait limit drops both.
+     - High
+     - The grant ahead goes only to a request that is the oldest waiting at
+       that output (interface 2.4). In the workload each output has one
+       input, so the rule costs no throughput there.
+     - ``+test=multicast`` (this case), ``+test=random``.
+   * - R17
+     - The four table banks obstruct M1 to M4 over 42 um of the 82 um strip.
+       A cut through them keeps 2,110 tracks on M4 and M6 for about 1,780
+       wires, 84% against the 60% that sized the strip.
+     - Medium
+     - The banks stand in one row at the strip's north edge. No change to the
+       outline yet, because the row spans only 67 um and the 60% is a
+       planning figure. The strip grows to 106 um if the route overflows
+       there (specification 6.2).
+     - First global route of the top, with the overflow across the bank row
+       in the run record.
