@@ -61,7 +61,7 @@ Port                   Dir  Width  Content
 =====================  ===  =====  ===============================================
 clk                    in   1      ``core_clk``
 rst_n                  in   1      Logic reset from the sequencer, synchronous
-frame_rst_n            in   1      Receive framing reset, low only at power-up
+frame_rst_n            in   1      Receive framing reset, low while both resets are
 scan_en                in   1      Scan shift enable
 scan_in                in   2      Scan chain inputs
 scan_out               out  2      Scan chain outputs
@@ -171,7 +171,9 @@ so the one-cycle loop is the pick of the oldest waiting request, the grant
 register, the free-word update and the age update. A grant sets the output
 busy until its frame's last beat leaves the crossbar register. A busy output
 may hold one more grant, for the next frame of the input it is receiving from,
-since that input sends its frames in order. Back-to-back frames of one input to
+since that input sends its frames in order. That grant too goes only to the
+output's oldest waiting request, so a grant ahead never passes an older
+multicast request that waits at the same output. Back-to-back frames of one input to
 one output then cross without a gap, which the sustained workload needs: with
 frames of 64 to 1,518 bytes (198 beats on average) every cycle lost between
 frames costs half a percent of throughput. An input's wait
