@@ -61,7 +61,7 @@ Port                   Dir  Width  Content
 =====================  ===  =====  ===============================================
 clk                    in   1      ``core_clk``
 rst_n                  in   1      Logic reset from the sequencer, synchronous
-frame_rst_n            in   1      Receive framing reset, low while both resets are
+frame_rst_n            in   1      Framing reset, low while both resets are active
 scan_en                in   1      Scan shift enable
 scan_in                in   2      Scan chain inputs
 scan_out               out  2      Scan chain outputs
