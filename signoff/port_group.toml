@@ -1,0 +1,51 @@
+# ============================================================================
+# port_group.toml   Sign-off configuration of the port partition
+# ============================================================================
+
+include = "signoff/port_group.limits.toml"
+design  = "designs/port_group.json"
+patience = 2
+
+[files]
+synth = "build/port_group/synth.v"
+def   = "build/port_group/final.def"
+gds   = "build/port_group/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/port_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/port_group.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition, derived from the top's paths
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after floorplan and placement"

@@ -1,0 +1,55 @@
+# ============================================================================
+# switch_core.toml   Sign-off configuration of the top level
+# ============================================================================
+
+include = "signoff/switch_core.limits.toml"
+design  = "design.json"
+patience = 4
+
+# axil_clk is clk divided by two outside the core, timed as synchronous
+related_clocks = [["core_clk", "axil_clk"]]
+
+[files]
+synth = "build/switch_core/synth.v"
+def   = "build/switch_core/final.def"
+gds   = "build/switch_core/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/switch_core.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/switch_core.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axil_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, each synchronized by a two-stage reset synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after floorplan and placement"
