@@ -17,7 +17,7 @@ module ICGx1_ASAP7_75t_R (
   reg enable_latch;
 
   // Latch open while CLK is low
-  always @* begin
+  always @(CLK or ENA or SE) begin
     if (!CLK)
       enable_latch <= ENA | SE;
   end
