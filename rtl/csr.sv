@@ -78,10 +78,10 @@ module csr (
 
   state_t      state;
   logic        abandoned;
-  logic        op_write;
-  logic [9:0]  op_address;
-  logic [31:0] op_wdata;
-  logic [3:0]  op_wstrb;
+  logic        access_write;
+  logic [9:0]  access_address;
+  logic [31:0] access_wdata;
+  logic [3:0]  access_wstrb;
 
   logic [31:0] tbl_data_lo;
   logic [31:0] tbl_data_hi;
@@ -101,13 +101,15 @@ module csr (
   logic        finish;
 
   // Port p occupies word addresses 0x40 + 8p to 0x45 + 8p
-  assign port_hit       = op_address[9:8] == 2'b00 && (op_address[7] ^ op_address[6]) && op_address[2:0] < 3'(COUNTERS);
-  assign port_select    = {op_address[7], op_address[5:3]};
-  assign counter_select = op_address[2:0];
+  assign port_hit       = access_address[9:8] == 2'b00
+                          && (access_address[7] ^ access_address[6])
+                          && access_address[2:0] < 3'(COUNTERS);
+  assign port_select    = {access_address[7], access_address[5:3]};
+  assign counter_select = access_address[2:0];
 
-  assign execute_write = state == EXECUTE && op_write;
-  assign table_start   = execute_write && op_address == ADDRESS_TBL_CMD && op_wstrb[0]
-                         && (op_wdata[1:0] == COMMAND_READ || op_wdata[1:0] == COMMAND_WRITE);
+  assign execute_write = state == EXECUTE && access_write;
+  assign table_start   = execute_write && access_address == ADDRESS_TBL_CMD && access_wstrb[0]
+                         && (access_wdata[1:0] == COMMAND_READ || access_wdata[1:0] == COMMAND_WRITE);
   assign table_load    = state == TABLE && tbl_done && !tbl_write;
   assign finish        = (state == EXECUTE && !table_start) || (state == TABLE && tbl_done);
 
@@ -121,23 +123,23 @@ module csr (
   // ends was abandoned by an AXI4-Lite reset, so it gets no acknowledge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      abandoned  <= 1'b0;
-      ack        <= 1'b0;
-      op_write   <= 1'b0;
-      op_address <= '0;
-      op_wdata   <= '0;
-      op_wstrb   <= '0;
+      state          <= IDLE;
+      abandoned      <= 1'b0;
+      ack            <= 1'b0;
+      access_write   <= 1'b0;
+      access_address <= '0;
+      access_wdata   <= '0;
+      access_wstrb   <= '0;
     end else begin
       case (state)
         IDLE: begin
           abandoned <= 1'b0;
           if (req) begin
-            state      <= EXECUTE;
-            op_write   <= req_write;
-            op_address <= req_address;
-            op_wdata   <= req_wdata;
-            op_wstrb   <= req_wstrb;
+            state          <= EXECUTE;
+            access_write   <= req_write;
+            access_address <= req_address;
+            access_wdata   <= req_wdata;
+            access_wstrb   <= req_wstrb;
           end
         end
         EXECUTE,
@@ -173,8 +175,8 @@ module csr (
       ack_rdata <= '0;
     end else if (state == EXECUTE) begin
       ack_rdata <= '0;
-      if (!op_write) begin
-        case (op_address)
+      if (!access_write) begin
+        case (access_address)
           ADDRESS_ID:          ack_rdata <= ID_VALUE;
           ADDRESS_TICK_CYCLES: ack_rdata <= {16'd0, tick_cycles};
           ADDRESS_WAIT_LIMIT:  ack_rdata <= {16'd0, wait_limit};
@@ -204,7 +206,7 @@ module csr (
       tbl_write <= 1'b0;
     end else if (table_start) begin
       tbl_valid <= 1'b1;
-      tbl_write <= op_wdata[1:0] == COMMAND_WRITE;
+      tbl_write <= access_wdata[1:0] == COMMAND_WRITE;
     end else if (tbl_ready) begin
       tbl_valid <= 1'b0;
     end
@@ -241,13 +243,13 @@ module csr (
       tbl_data_lo <= tbl_rdata[31:0];
       tbl_data_hi <= tbl_rdata[63:32];
     end else if (execute_write) begin
-      case (op_address)
-        ADDRESS_TICK_CYCLES: tick_cycles <= 16'(merge_bytes({16'd0, tick_cycles}, op_wdata, op_wstrb));
-        ADDRESS_WAIT_LIMIT:  wait_limit  <= 16'(merge_bytes({16'd0, wait_limit}, op_wdata, op_wstrb));
-        ADDRESS_RX_ENABLE:   rx_enable   <= 16'(merge_bytes({16'd0, rx_enable}, op_wdata, op_wstrb));
-        ADDRESS_TBL_INDEX:   tbl_index   <= 10'(merge_bytes({22'd0, tbl_index}, op_wdata, op_wstrb));
-        ADDRESS_TBL_DATA_LO: tbl_data_lo <= merge_bytes(tbl_data_lo, op_wdata, op_wstrb);
-        ADDRESS_TBL_DATA_HI: tbl_data_hi <= merge_bytes(tbl_data_hi, op_wdata, op_wstrb);
+      case (access_address)
+        ADDRESS_TICK_CYCLES: tick_cycles <= 16'(merge_bytes({16'd0, tick_cycles}, access_wdata, access_wstrb));
+        ADDRESS_WAIT_LIMIT:  wait_limit  <= 16'(merge_bytes({16'd0, wait_limit}, access_wdata, access_wstrb));
+        ADDRESS_RX_ENABLE:   rx_enable   <= 16'(merge_bytes({16'd0, rx_enable}, access_wdata, access_wstrb));
+        ADDRESS_TBL_INDEX:   tbl_index   <= 10'(merge_bytes({22'd0, tbl_index}, access_wdata, access_wstrb));
+        ADDRESS_TBL_DATA_LO: tbl_data_lo <= merge_bytes(tbl_data_lo, access_wdata, access_wstrb);
+        ADDRESS_TBL_DATA_HI: tbl_data_hi <= merge_bytes(tbl_data_hi, access_wdata, access_wstrb);
         default: ;
       endcase
     end
@@ -363,7 +365,7 @@ module csr (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pol_cycles <= '0;
-    end else if (execute_write && op_address == ADDRESS_POL_CYCLES) begin
+    end else if (execute_write && access_address == ADDRESS_POL_CYCLES) begin
       pol_cycles <= '0;
     end else if (cycle_maximum > pol_cycles) begin
       pol_cycles <= cycle_maximum;
