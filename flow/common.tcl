@@ -1,0 +1,539 @@
+# ============================================================================
+# common.tcl   Layout procedures shared by both levels
+# ============================================================================
+
+set repo_dir     [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lib_dir      [file join $platform_dir lib NLDM]
+
+set_thread_count 4
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc require_file {path} {
+  if {![file exists $path]} {
+    error "missing input file $path"
+  }
+  return $path
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and constraints
+# ----------------------------------------------------------------------------
+
+proc read_kit_lefs {} {
+  read_lef [file join $::platform_dir lef asap7_tech_1x_201209.lef]
+  foreach vt {R L SL} {
+    read_lef [file join $::platform_dir lef asap7sc7p5t_28_${vt}_1x_220121a.lef]
+  }
+  foreach ram {fakeram_256x64 fakeram_256x128} {
+    read_lef [file join $::platform_dir lef $ram.lef]
+  }
+}
+
+# Slow corner only: placement is judged at SS with the long-life grade.
+proc read_kit_liberty {} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach file [glob [file join $::lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] {
+        read_liberty $file
+      }
+    }
+  }
+  foreach ram {fakeram_256x64 fakeram_256x128} {
+    read_liberty [file join $::lib_dir $ram.lib]
+  }
+}
+
+proc read_constraints {} {
+  set ::grade_role slow
+  read_sdc [require_file $::sdc_file]
+  source [require_file $::grade_file]
+  source [file join $::platform_dir setRC.tcl]
+  set_dont_use $::dont_use_cells
+}
+
+proc load_stage {stage} {
+  read_db [require_file [file join $::build_dir $stage.odb]]
+  read_kit_liberty
+  foreach file $::extra_liberty {
+    read_liberty [require_file $file]
+  }
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+  write_db  [file join $::build_dir $stage.odb]
+  write_def [file join $::build_dir $stage.def]
+}
+
+proc run_hook {name} {
+  set script [setting $name ""]
+  if {$script ne ""} {
+    source [require_file $script]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+proc report_stage {stage {parasitics placement}} {
+  set report_dir [file join $::build_dir reports]
+  file mkdir $report_dir
+  set report [file join $report_dir $stage.rpt]
+
+  estimate_parasitics -$parasitics
+  report_tns                                          >  $report
+  report_wns                                          >> $report
+  report_worst_slack -max                             >> $report
+  report_design_area                                  >> $report
+  report_checks -path_delay max -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1              >> $report
+  report_check_types -max_slew -max_capacitance \
+    -max_fanout -violators                           >> $report
+  set summary [area_summary]
+  set handle [open $report a]
+  puts $handle $summary
+  close $handle
+  puts $summary
+  puts "report written to $report"
+}
+
+proc area_summary {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set cells 0.0
+  set macros 0.0
+  set count 0
+  set vt_count {R 0 L 0 SL 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } elseif {![$master isFiller]} {
+      set cells [expr {$cells + $area}]
+      incr count
+      if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+        dict incr vt_count $vt
+      }
+    }
+  }
+  return [join [list \
+    [format "core area      %10.1f um2" $core_area] \
+    [format "cell area      %10.1f um2" $cells] \
+    [format "macro area     %10.1f um2" $macros] \
+    [format "utilization    %10.1f %%" [expr {100.0 * ($cells + $macros) / $core_area}]] \
+    [format "cells          %10d" $count] \
+    [format "SLVT share     %10.1f %%" [expr {100.0 * [dict get $vt_count SL] / max($count, 1)}]] \
+    [format "LVT share      %10.1f %%" [expr {100.0 * [dict get $vt_count L] / max($count, 1)}]]] "\n"]
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc microns {dbu_value} {
+  return [expr {double($dbu_value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc instance_area {pattern} {
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match $pattern [$master getName]]} {
+      set total [expr {$total + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  return $total
+}
+
+proc macros_of {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Bus bits of a port, as {bterm bit width}.
+proc port_bits {} {
+  set widths {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+      dict incr widths $bus
+    }
+  }
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
+      lappend bits [list $bterm $bus $bit [dict get $widths $bus]]
+    } else {
+      lappend bits [list $bterm $name 0 1]
+    }
+  }
+  return $bits
+}
+
+proc read_pin_order {} {
+  set rows {}
+  set handle [open [require_file $::pin_order_file]]
+  set header {}
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || $line eq ""} {
+      continue
+    }
+    set fields [split $line ","]
+    if {$header eq ""} {
+      set header $fields
+      continue
+    }
+    set row {}
+    foreach key $header value $fields {
+      dict set row $key $value
+    }
+    lappend rows $row
+  }
+  close $handle
+  return $rows
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# SDFH flops have only QN. A Q flop gets an inverter ahead of D, so that QN
+# keeps the old Q function; every other flop keeps its pins.
+proc swap_scan_flops {} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set swapped 0
+  set inverted 0
+  set refused {}
+
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+      set q_pin QN
+    } elseif {[regexp {^DFFHQx4_ASAP7_75t_(R|L|SL)$} $master -> vt]} {
+      set drive 4
+      set q_pin Q
+    } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
+      lappend refused "[$inst getName] ($master)"
+      continue
+    } else {
+      continue
+    }
+
+    set name   [$inst getName]
+    set d_net  [[$inst findITerm D] getNet]
+    set ck_net [[$inst findITerm CLK] getNet]
+    set q_net  [[$inst findITerm $q_pin] getNet]
+    odb::dbInst_destroy $inst
+
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    [$scan findITerm CLK] connect $ck_net
+    if {$q_net ne "NULL"} {
+      [$scan findITerm QN] connect $q_net
+    }
+    if {$q_pin eq "Q"} {
+      set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$vt] ${name}_d_inv]
+      set inverted_d [odb::dbNet_create $block ${name}_d_n]
+      [$inverter findITerm A] connect $d_net
+      [$inverter findITerm Y] connect $inverted_d
+      [$scan findITerm D] connect $inverted_d
+      incr inverted
+    } else {
+      [$scan findITerm D] connect $d_net
+    }
+    incr swapped
+  }
+
+  if {[llength $refused] > 0} {
+    error "no scan equivalent for [llength $refused] flops: [lrange $refused 0 9]"
+  }
+  global_connect
+  puts "scan swap: $swapped flops, $inverted of them with an inverter on D"
+  return $swapped
+}
+
+# Scan enable joins the flops only once they are placed, so that global
+# placement does not buffer it; buffer_tree then builds its tree.
+proc connect_scan_enable {scan_enable} {
+  set se_net [[[ord::get_db_block] findBTerm $scan_enable] getNet]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SE] connect $se_net
+      incr count
+    }
+  }
+  puts "scan enable: $count flops"
+}
+
+# Port that the clock pin of a flop is fed from, through buffers and gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_flops_of {clock_port} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[clock_source [$inst findITerm CLK]] eq $clock_port} {
+        lappend flops $inst
+      }
+    }
+  }
+  return $flops
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Serpentine order: bands of band_um in y, x ascending and descending in turn.
+proc serpentine {flops band_um} {
+  set band [expr {int($band_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [inst_centre $inst] x y
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# Split flops into count chains of equal length, in strips from west to east.
+proc split_by_x {flops count} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [inst_centre $inst] 0] $inst]
+  }
+  set sorted [lsort -integer -index 0 $keyed]
+  set total [llength $sorted]
+  set groups {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last  [expr {($chain + 1) * $total / $count - 1}]
+    set group {}
+    foreach item [lrange $sorted $first $last] {
+      lappend group [lindex $item 1]
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A chain ending on the first stage of a synchronizer fails the crossing
+# check, so such a flop is moved to the head of its chain.
+proc keep_synchronizers_off_tail {flops patterns} {
+  set tail [lindex $flops end]
+  foreach pattern $patterns {
+    if {[string match $pattern [$tail getName]]} {
+      return [concat [list $tail] [lrange $flops 0 end-1]]
+    }
+  }
+  return $flops
+}
+
+# Every SDFH stage inverts from SI to QN. An odd chain ends in an inverter and
+# an even one in a buffer, so that every chain shifts without inversion.
+proc stitch_chain {flops scan_in scan_out vt} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set previous [[$block findBTerm $scan_in] getNet]
+
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net [$inst findITerm QN] "[$inst getName]_qn"]
+  }
+
+  set old_net [[$block findBTerm $scan_out] getNet]
+  detach_constant_driver $old_net
+
+  set length [llength $flops]
+  set cell [expr {$length % 2 ? "INVx2" : "BUFx2"}]
+  set tail [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_$vt] "scan_tail_[string map {[ _ ] {}} $scan_out]"]
+  [$tail findITerm A] connect $previous
+  [$tail findITerm Y] connect $old_net
+  if {[llength [$old_net getITerms]] > 1} {
+    error "$scan_out is driven by logic other than a tie cell"
+  }
+  return [list $scan_in $scan_out $length $cell]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Synthesis drives a scan output from a tie cell, often through a port
+# buffer. That cone is removed before the chain takes the port.
+proc detach_constant_driver {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return
+  }
+  set inst   [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master]} {
+    odb::dbInst_destroy $inst
+    return
+  }
+  if {![regexp {^(BUF|INV|HB)} $master]} {
+    error "[$net getName] is driven by [$inst getName] ($master), not by a constant"
+  }
+  set upstream [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$upstream getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$upstream getBTerms]] == 0} {
+    detach_constant_driver $upstream
+    odb::dbNet_destroy $upstream
+  }
+}
+
+proc write_chain_list {chains file} {
+  set handle [open $file w]
+  puts $handle "# chain scan_in scan_out length tail_cell, then one flop a line"
+  foreach chain $chains {
+    lassign $chain summary flops
+    puts $handle "chain [join $summary { }]"
+    foreach inst $flops {
+      puts $handle "  [$inst getName]"
+    }
+  }
+  close $handle
+}
+
+# Buffer tree by recursive bisection of the loads' positions.
+proc buffer_tree {net_name max_fanout master_name} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set root   [$block findNet $net_name]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_centre [$iterm getInst]] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+
+  set level 0
+  set buffers 0
+  while {[llength $loads] > $max_fanout} {
+    set clusters [bisect $loads $max_fanout]
+    set next {}
+    set index 0
+    foreach cluster $clusters {
+      set name "${net_name}_tree_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block $name]
+      set sum_x 0
+      set sum_y 0
+      foreach load $cluster {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $root
+      set cx [expr {$sum_x / [llength $cluster]}]
+      set cy [expr {$sum_y / [llength $cluster]}]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $cx $cy]
+      incr index
+      incr buffers
+    }
+    set loads $next
+    incr level
+  }
+  global_connect
+  puts "buffer tree on $net_name: $buffers buffers in $level levels, at most $max_fanout loads each"
+}
+
+proc bisect {loads max_fanout} {
+  if {[llength $loads] <= $max_fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
+                 [bisect [lrange $sorted $half end] $max_fanout]]
+}

@@ -1,0 +1,72 @@
+# ============================================================================
+# setup.tcl   Port partition design and flow settings
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design          port_group
+set build_dir       [setting LAYOUT_DIR     $repo_dir/build/port_group]
+set netlist         [setting NETLIST        $build_dir/synth.v]
+set sdc_file        [setting SDC            $repo_dir/constraints/port_group.func.sdc]
+set grade_file      [setting GRADE          $repo_dir/grade/long_life.tcl]
+set pin_order_file  [setting PIN_ORDER      $repo_dir/views/mac_pin_order.csv]
+set extra_liberty   {}
+
+file mkdir $build_dir
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization  0.53
+set lanes               4
+set core_margin         1.08
+set x_grid              0.432
+set row_height          0.27
+
+# The die is 2:1 only at the top, so the partition's aspect follows from the
+# top's strip and channels (see the top's setup).
+set top_strip_height    82.08
+set top_channel         7.776
+set top_edge            1.08
+
+# Lane of an SRAM: the first index in its instance name. Role: 256x128 is
+# the low-priority FIFO, the 256x64 named input_buffer the input buffer.
+set lane_pattern         {(\d+)}
+set input_buffer_pattern {input_buffer}
+
+set macro_halo          1.08
+set hold_keepout_width  3.24
+set hold_keepout_density 40
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set mac_pin_layer       M5
+set north_pin_layers    {M3 M5}
+set north_global_ports  {clk rst_n frame_rst_n cfg_run scan_en scan_in scan_out}
+
+# ----------------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------------
+set signal_layers       M2-M6
+set clock_layers        M2-M6
+set supply_pin_layer    M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable         scan_en
+set scan_chains {
+  clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+}
+set synchronizer_first_stages {}
+set scan_tree_fanout    24
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.62
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQN*}

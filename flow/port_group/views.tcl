@@ -1,0 +1,32 @@
+# ============================================================================
+# views.tcl   Port partition abstract and slow-corner timing view
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set view_dir [file join $build_dir views]
+file mkdir $view_dir
+
+# The views are written from the constraints less set_driving_cell, which
+# would otherwise add the clock port's driver (about 25 ps) to every arc.
+# The copies keep the folder layout, so that their relative sources hold.
+set copy_dir [file join $view_dir sdc]
+file delete -force $copy_dir
+file mkdir [file join $copy_dir constraints]
+foreach source_file [glob [file join $repo_dir constraints *.sdc]] {
+  set handle [open $source_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set handle [open [file join $copy_dir constraints [file tail $source_file]] w]
+  puts $handle [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+  close $handle
+}
+file link -symbolic [file join $copy_dir grade] [file join $repo_dir grade]
+set sdc_file [file join $copy_dir constraints [file tail $sdc_file]]
+
+# One corner per session, so that no other corner's delays reach the view
+load_stage place_detail
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+write_timing_model -library_name ${design}_ss [file join $view_dir ${design}_ss.lib]
