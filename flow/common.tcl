@@ -94,7 +94,7 @@ proc report_stage {stage {parasitics placement}} {
   report_wns                                          >> $report
   report_worst_slack -max                             >> $report
   report_design_area                                  >> $report
-  report_checks -path_delay max -group_path_count 10 \
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -digits 1              >> $report
   report_check_types -max_slew -max_capacitance \
     -max_fanout -violators                           >> $report

@@ -1,0 +1,96 @@
+# ============================================================================
+# pdn.tcl   Top power mesh on M7 to M9 and bump feed points
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# Rails and the M5 and M6 straps serve the strip's cells. M7 to M9 form the
+# mesh over the whole die, fed at the bumps on M9.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.45  -pitch 8.1  -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.45  -pitch 8.1  -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The kit's spacing rules on V6 and V8 need a wider cut pitch than the
+# default via arrays give.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Partitions and table banks
+# ----------------------------------------------------------------------------
+
+# The partitions' supply pins are their M6 straps, reached from the mesh's M7.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells port_group \
+  -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid banks -layers {M4 M5}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+
+# Bumps stand on a square grid, VDD and VSS in a checkerboard, so that each
+# rail's bumps are 1.41 pitches apart. Every bump feeds the M9 straps of its
+# net that pass under its pad, at the bump's centre.
+set straps {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        dict lappend straps $net_name [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+}
+
+set sources {VDD {} VSS {}}
+set bump_count 0
+for {set row 0} {($row + 0.5) * $bump_pitch < $die_height} {incr row} {
+  for {set column 0} {($column + 0.5) * $bump_pitch < $die_width} {incr column} {
+    set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set bx [expr {($column + 0.5) * $bump_pitch}]
+    set by [expr {($row + 0.5) * $bump_pitch}]
+    set fed 0
+    foreach x [lsort -unique -real [dict get $straps $net_name]] {
+      if {abs($x - $bx) <= $bump_pad / 2} {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x $by]
+        incr fed
+      }
+    }
+    if {$fed == 0} {
+      error "bump at $bx $by reaches no $net_name strap on M9"
+    }
+    incr bump_count
+  }
+}
+
+set handle [open [file join $build_dir power_sources.toml] w]
+puts $handle "# Bump feed points of the top's grid, written by flow/switch_core/pdn.tcl"
+puts $handle [format "# %d bumps at %.1f um pitch, %.1f um pads, VDD and VSS in a checkerboard" \
+  $bump_count $bump_pitch $bump_pad]
+foreach net_name {VDD VSS} {
+  puts $handle "sources.$net_name = \[[join [dict get $sources $net_name] {, }]\]"
+}
+close $handle
+puts "bumps: $bump_count, feed points in [file join $build_dir power_sources.toml]"

@@ -1,0 +1,17 @@
+# ============================================================================
+# place_detail.tcl   Top repair and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage scan_stitch
+
+global_placement -timing_driven -incremental -density $place_density
+estimate_parasitics -placement
+repair_design
+run_hook DETAIL_PLACE_HOOK
+detailed_placement
+check_placement -verbose
+
+report_stage place_detail
+save_stage place_detail

@@ -1,0 +1,11 @@
+# ============================================================================
+# scan_swap.tcl   Top flops swapped for scan flops
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage floorplan
+swap_scan_flops
+
+run_hook SCAN_SWAP_HOOK
+save_stage scan_swap

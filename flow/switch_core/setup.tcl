@@ -1,0 +1,74 @@
+# ============================================================================
+# setup.tcl   Top level design and flow settings
+# ============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design          switch_core
+set build_dir       [setting LAYOUT_DIR     $repo_dir/build/switch_core]
+set netlist         [setting NETLIST        $build_dir/synth.v]
+set sdc_file        [setting SDC            $repo_dir/constraints/switch_core.func.sdc]
+set grade_file      [setting GRADE          $repo_dir/grade/long_life.tcl]
+set pin_order_file  [setting PIN_ORDER      $repo_dir/views/mac_pin_order.csv]
+set partition_views [setting PARTITION_VIEWS $repo_dir/build/port_group/views]
+set partition_lef   [file join $partition_views port_group.lef]
+set extra_liberty   [list [file join $partition_views port_group_ss.lib]]
+
+file mkdir $build_dir
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set partitions      {u_port_group0 u_port_group1 u_port_group2 u_port_group3}
+set x_grid          0.432
+set row_height      0.27
+set die_edge        1.08
+set core_margin     1.08
+set channel         7.776
+set partition_halo  1.08
+
+# Strip height from the wires that cross its centre cut east to west. Only
+# M4 and M6 are counted (M2 serves the cells): 20.8 + 15.6 tracks per um,
+# of which 60% go to long wires, gives 21.9 wires per um of height.
+set centre_cut_wires    1800
+set long_wire_tracks    21.9
+set strip_minimum       [expr {$centre_cut_wires / $long_wire_tracks}]
+
+set bank_gap            30.24
+set macro_halo          1.08
+set hold_keepout_width  3.24
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set mac_pin_layer       M5
+set axil_pin_span       80
+set control_pin_span    24
+
+# ----------------------------------------------------------------------------
+# Routing and power
+# ----------------------------------------------------------------------------
+set signal_layers       M2-M7
+set clock_layers        M2-M7
+set bump_pitch          32.4
+set bump_pad            16.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable         scan_en
+set scan_chains {
+  clk      {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
+  axil_clk {{scan_in[10] scan_out[10]}}
+}
+set synchronizer_first_stages {*reset_sync.stage*}
+set scan_tree_fanout    24
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.55
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQN*}
