@@ -259,15 +259,23 @@ module port_group #(
 
     localparam int INDEX_WIDTH = (DESC_DEPTH > 1) ? $clog2(DESC_DEPTH) : 1;
 
+    logic [INDEX_WIDTH-1:0] fetch_index;
+    logic                   fetch_active;
+    logic [8:0]             fetch_word;
     logic [INDEX_WIDTH-1:0] fetch_index_next;
+    logic                   fetch_pass;
     logic        fetch_valid;
     logic        fetch_granted;
     logic        fetch_skip;
     logic [9:0]  fetch_start;
     logic        fetch_ended;
-    logic [10:0] fetch_length;
-    logic        fetch_good;
-    logic [10:0] fetch_limit;
+    logic [8:0]  fetch_last_index;
+    logic [3:0]  fetch_last_keep;
+    logic        fetch_last_good;
+    logic        grant_now;
+    logic [INDEX_WIDTH-1:0] grant_index;
+    logic        follow_ready;
+    logic [9:0]  follow_start;
     logic        frame_sent;
 
     desc_queue #(
@@ -301,15 +309,23 @@ module port_group #(
       .arb_req_words    (lane_arb_words[9*lane +: 9]),
       .arb_gnt_done     (gnt_done[lane]),
       .arb_gnt_any      (gnt_any[lane]),
+      .fetch_index      (fetch_index),
+      .fetch_active     (fetch_active),
+      .fetch_word       (fetch_word),
       .fetch_index_next (fetch_index_next),
+      .fetch_pass       (fetch_pass),
       .fetch_valid      (fetch_valid),
       .fetch_granted    (fetch_granted),
       .fetch_skip       (fetch_skip),
       .fetch_start      (fetch_start),
       .fetch_ended      (fetch_ended),
-      .fetch_length     (fetch_length),
-      .fetch_good       (fetch_good),
-      .fetch_limit      (fetch_limit),
+      .fetch_last_index (fetch_last_index),
+      .fetch_last_keep  (fetch_last_keep),
+      .fetch_last_good  (fetch_last_good),
+      .grant_now        (grant_now),
+      .grant_index      (grant_index),
+      .follow_ready     (follow_ready),
+      .follow_start     (follow_start),
       .frame_sent       (frame_sent),
       .evt_rx_frame     (lane_rx_frame[lane]),
       .evt_drop_full    (lane_drop_full[lane]),
@@ -334,15 +350,23 @@ module port_group #(
       .rst_n            (reset_n),
       .slot_read        (!slot_write),
       .written_beat     (written_beat),
+      .fetch_index      (fetch_index),
+      .fetch_active     (fetch_active),
+      .fetch_word       (fetch_word),
       .fetch_index_next (fetch_index_next),
+      .fetch_pass       (fetch_pass),
       .fetch_valid      (fetch_valid),
       .fetch_granted    (fetch_granted),
       .fetch_skip       (fetch_skip),
       .fetch_start      (fetch_start),
       .fetch_ended      (fetch_ended),
-      .fetch_length     (fetch_length),
-      .fetch_good       (fetch_good),
-      .fetch_limit      (fetch_limit),
+      .fetch_last_index (fetch_last_index),
+      .fetch_last_keep  (fetch_last_keep),
+      .fetch_last_good  (fetch_last_good),
+      .grant_now        (grant_now),
+      .grant_index      (grant_index),
+      .follow_ready     (follow_ready),
+      .follow_start     (follow_start),
       .frame_sent       (frame_sent),
       .buffer_ce        (read_ce),
       .buffer_addr      (read_addr),
