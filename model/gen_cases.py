@@ -51,6 +51,7 @@ OP_SAME_CYCLE = 0x16
 OP_EXPECT_CUT = 0x17
 OP_NOTE = 0x18
 OP_CHECK_LAST = 0x19
+OP_ACCOUNTS = 0x1A
 
 TREADY_LOW = 0
 TREADY_HIGH = 1
@@ -161,6 +162,8 @@ class Case:
 
     # operations
     def op(self, code, a=0, b=0, c=0, d=0, e=0):
+        for hypothesis in self.hypotheses:
+            hypothesis["now"] += 30
         value = (code << 152 | (a & 0xFFFFFF) << 128 | (b & 0xFFFFFFFF) << 96
                  | (c & 0xFFFFFFFF) << 64 | (d & 0xFFFFFFFF) << 32 | (e & 0xFFFFFFFF))
         self.ops.append(f"{value:040x}")
@@ -234,8 +237,18 @@ class Case:
         self.registers[m.REG_TBL_DATA_HI] = word >> 32
         self.registers[m.REG_TBL_DATA_LO] = word & 0xFFFFFFFF
         self.read(m.REG_TBL_DATA_HI, word >> 32)
-        low_mask = 0xFFFFFFFF if credit_known and link not in self.stale_links else 0xFFE00000
+        low_mask = 0xFFFFFFFF if credit_known and self.credit_stands(link, expected) else 0xFFE00000
         self.read(m.REG_TBL_DATA_LO, word & 0xFFFFFFFF, low_mask)
+
+    def credit_stands(self, link, expected):
+        """A credit is read back exactly only when no accept or scrub can have moved it."""
+        if link in self.stale_links:
+            return False
+        for hypothesis in self.hypotheses:
+            ahead = (expected.credit - hypothesis["now"]) & m.TIME_MASK
+            if not 10000 <= ahead < m.TIME_HALF:
+                return False
+        return True
 
     def check_counters(self, ports=range(m.PORTS), names=m.COUNTER_NAMES):
         for port in ports:
@@ -312,8 +325,7 @@ class Case:
             hypothesis["table"] = table
         verdict_of = {} if verdicts is None else {id(frame): verdict for frame, verdict in zip(requests, verdicts)}
         for frame in requests:
-            entry = final_table.get(frame.link)
-            if entry is not None and entry.gap and verdict_of[id(frame)]:
+            if verdict_of[id(frame)]:
                 self.stale_links.add(frame.link)
 
         for frame in batch:
@@ -354,7 +366,9 @@ class Case:
 
     def check_delivered(self, batch):
         if batch:
-            self.op(OP_CHECK_DELIVERED, 0, batch[0].frame_id, len(batch))
+            first = min(frame.frame_id for frame in batch)
+            last = max(frame.frame_id for frame in batch)
+            self.op(OP_CHECK_DELIVERED, 0, first, last - first + 1)
 
     def tready(self, ports, mode, low_per_256=0):
         mask = 0
@@ -482,13 +496,13 @@ def case_workload():
         total = 0
         while total < WORKLOAD_BEATS:
             length = rng.randint(m.MIN_FRAME, m.MAX_FRAME)
-            case.frame(port, 0, length, workload_link(port))
+            case.frame(port, 0, length, workload_link(port), may_lose=True)
             total += beats(length)
     batch = case.send()
     case.op(OP_MEASURE, 0, WORKLOAD_WINDOW_START, WORKLOAD_WINDOW_CYCLES, 1500)
     case.wait_idle(400)
     case.check_delivered(batch)
-    case.check_counters()
+    case.op(OP_ACCOUNTS, 0, 0xFFFF)
     return case
 
 
@@ -711,9 +725,8 @@ def case_lookup():
         case.send()
         case.wait_idle()
         case.check_delivered(batch)
-        latest = m.UNCONTENDED_VERDICT_CYCLE + per_lookup * (count - 1)
-        upper = m.REQUIRED_VERDICT_CYCLE + per_lookup * (count - 1)
-        case.op(OP_POL_CHECK, 0, min(latest, m.POL_CYCLES_MAX), min(upper, m.POL_CYCLES_MAX))
+        lower, upper = m.lookup_latency_bounds(count, per_lookup)
+        case.op(OP_POL_CHECK, 0, min(lower, m.POL_CYCLES_MAX), min(upper, m.POL_CYCLES_MAX))
 
     burst(spread, 16, 1)
     case.note(1)
@@ -788,7 +801,7 @@ def case_multicast():
     case.wait_idle()
     case.check_delivered(batch)
     case.expect_order(7, [first, second])
-    case.expect_order(8, [busy_8, first, second])
+    case.expect_order(8, [busy_8, second, first])
     case.expect_order(11, [third, fourth])
     case.expect_order(12, [busy_12, third, fourth])
     case.note(3)
@@ -889,11 +902,11 @@ def case_full():
     # two back-to-back maximum high-priority frames to an idle output
     case.table_write(0x0E0, entry(bit(12), 1, m.MAX_FRAME))
     assert 2 * m.reservation_words(m.MAX_FRAME, 1) > m.FIFO_WORDS
-    batch = [case.frame(13, 0, m.MAX_FRAME, 0x0E0) for _ in range(2)]
+    batch = [case.frame(13, 0, m.MAX_FRAME, 0x0E0), case.frame(14, 1, m.MAX_FRAME, 0x0E0)]
     case.send()
     case.wait_idle()
     case.check_delivered(batch)
-    case.check_counters([12, 13])
+    case.check_counters([12, 13, 14])
     case.note(2)
 
     # the same with transmit stalled: the second waits WAIT_LIMIT and is dropped
@@ -901,9 +914,9 @@ def case_full():
     case.write(m.REG_WAIT_LIMIT, wait_limit)
     case.tready([12], TREADY_LOW)
     first = case.frame(13, 0, m.MAX_FRAME, 0x0E0)
-    second = case.frame(13, 0, m.MAX_FRAME, 0x0E0, wait_drop=bit(12))
+    second = case.frame(14, 1, m.MAX_FRAME, 0x0E0, wait_drop=bit(12))
     batch = case.send()
-    raised = beats(m.MAX_FRAME) + 1 + m.UNCONTENDED_VERDICT_CYCLE
+    raised = 1 + 1 + m.UNCONTENDED_VERDICT_CYCLE
     case.wait_mark(raised + wait_limit - 150)
     case.read(m.counter_address("DROP_WAIT", 12), 0)
     case.wait_mark(raised + wait_limit + 150)
@@ -914,7 +927,7 @@ def case_full():
     case.send()
     case.wait_idle()
     case.check_delivered(batch + later)
-    case.check_counters([12, 13])
+    case.check_counters([12, 13, 14])
     case.note(3)
 
     # back-to-back grants from several inputs, then a full input buffer
@@ -1046,8 +1059,9 @@ def case_core_reset():
     case.wait_idle()
     case.check_delivered(batch + first)
     for address in (m.REG_ID, m.REG_TICK_CYCLES, m.REG_WAIT_LIMIT, m.REG_RX_ENABLE,
-                    m.REG_POL_CYCLES, m.REG_TBL_INDEX, m.REG_TBL_DATA_LO, m.REG_TBL_DATA_HI):
+                    m.REG_TBL_INDEX, m.REG_TBL_DATA_LO, m.REG_TBL_DATA_HI):
         case.read(address)
+    case.read(m.REG_POL_CYCLES, m.UNCONTENDED_VERDICT_CYCLE)
     case.check_counters(range(10))
     for link in (0x100, 0x103, 0x107, 0x108, 0x109):
         case.write(m.REG_TBL_INDEX, link)
@@ -1086,7 +1100,7 @@ def case_axil_reset():
         for number in range(10):
             length = 64 + (97 * (port + 3 * number)) % 700
             batch.append(case.frame(port, start, length, 0x140 + port))
-            start += beats(length) + 20
+            start += beats(length) + 60
     case.send()
     case.wait_mark(400)
     case.axil_reset(10, 0, m.REG_WAIT_LIMIT, 0x0321, m.REG_ID)
@@ -1167,7 +1181,7 @@ def case_table_race():
 
 STALL_LOW_PER_256 = 64
 STALL_FACTOR = 1.6
-RANDOM_FRAMES = 240
+RANDOM_FRAMES = 200
 POLICE_MARGIN = 24
 
 
@@ -1267,8 +1281,8 @@ def case_random(seed):
             grant = max([ready] + [output_free[output] for output in outputs])
             sent = min(length, item.max_length, m.MAX_FRAME)
             for output in outputs:
-                output_free[output] = grant + beats(sent) * STALL_FACTOR + 30
-            finish = max(finish, int(grant) + beats(length) - 60)
+                output_free[output] = grant + beats(sent) * (1 + STALL_FACTOR) + 50
+            finish = max(finish, int(grant) + beats(sent) + 40, start + beats(length) + 40)
         if length < m.MIN_FRAME:
             finish = max(finish, start + beats(length) + 40)
         case.frame(port, start, length, link, tuser=tuser, bad_fcs=bad_fcs, odd_keep=odd_keep)

@@ -335,6 +335,21 @@ def reservation_words(max_length, priority):
     return ceil_div(length, word_bytes) + 1
 
 
+def lookup_latency_bounds(count, cycles_per_lookup):
+    """Largest verdict latency of count lookups whose link IDs complete together.
+
+    One lookup per cycle over four banks; in one bank every lookup also
+    writes back three cycles after its read, so the last read comes at
+    least 2 (count - 1) - 2 cycles after the first.
+    """
+    if cycles_per_lookup == 1:
+        lower = UNCONTENDED_VERDICT_CYCLE + count - 1
+    else:
+        lower = UNCONTENDED_VERDICT_CYCLE + max(2 * (count - 1) - 2, count - 1)
+    upper = REQUIRED_VERDICT_CYCLE + cycles_per_lookup * (count - 1)
+    return lower, upper
+
+
 def stored_words(length, priority):
     word_bytes = HIGH_WORD_BYTES if priority else LOW_WORD_BYTES
     return ceil_div(length, word_bytes) + 1
