@@ -1,0 +1,47 @@
+# ============================================================================
+# tools.mk   Tool commands behind the build's stages
+# ============================================================================
+
+TOOL_THREADS := 4
+
+# ----------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ----------------------------------------------------------------------------
+define synthesize
+	rm -rf $(BUILD_DIR)/stages $(BUILD_DIR)/hints
+	env SYNTH_TOP=$(LEVEL) SYNTH_DIR=$(BUILD_DIR) SYNTH_SDC=$(SDC_FUNC) \
+	    SYNTH_FILES="$(RTL_FILES)" SYNTH_BLACKBOXES="$(BLACKBOXES)" \
+	    SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_EXTRA_LIBERTY="$(EXTRA_LIBERTY)" \
+	  gatesyn --run-record $(BUILD_DIR)/synth.run.json tools/synth.tcl \
+	  > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-6]|SEQ-011" $(BUILD_DIR)/synth.log > $(BUILD_DIR)/synth_notes.txt
+endef
+
+# ----------------------------------------------------------------------------
+# Layout and timing (laypnr)
+# ----------------------------------------------------------------------------
+define layout_stage
+	env LAYOUT_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_LAYOUT) \
+	  laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(BUILD_DIR)/$(1).log \
+	  flow/$(LEVEL)/$(1).tcl > /dev/null || { tail -20 $(BUILD_DIR)/$(1).log; exit 1; }
+endef
+
+define layout_netlist
+	env NETLIST_DB=$(1) NETLIST_OUT=$@ \
+	  laypnr -no_init -no_splash -exit -log $(@:.v=.log) scripts/write_netlist.tcl > /dev/null
+endef
+
+define synthesis_timing
+	env TIMING_TOP=$(LEVEL) TIMING_NETLIST=$(1) TIMING_SDC=$(SDC_FUNC) TIMING_REPORT=$@ \
+	    TIMING_EXTRA_LIBERTY="$(EXTRA_LIBERTY)" \
+	  laypnr -no_init -no_splash -exit -log $(@:.txt=.log) scripts/synth_timing.tcl > /dev/null
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence (eqcheck)
+# ----------------------------------------------------------------------------
+define prove
+	env EQ_FILES="$(RTL_FILES)" EQ_BLACKBOXES="$(BLACKBOXES)" EQ_CLOCKS="$(CLOCK_PORTS)" \
+	    EQ_REMOVE_PORTS="$(3)" \
+	  tools/prove.sh $(LEVEL) $(1) $(2) $(BUILD_DIR)/hints
+endef
