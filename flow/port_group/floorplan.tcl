@@ -15,15 +15,16 @@ read_constraints
 # ----------------------------------------------------------------------------
 
 # The core holds the synthesized cells and the SRAMs at the target
-# utilization. Its height follows from the top being 2:1 with the strip and
-# channels of the top's setup:
-#   top width  = 2 E + 4 w + 3 c,   top height = 2 E + h + s,   width = 2 height
-#   so h = 2 w + 1.5 c - s - E, and with the core margin m, u = w - 2 m,
-#   v = h - 2 m = 2 u + k where k = 2 m + 1.5 c - s - E, and u v = A.
+# utilization. Its height follows from the top being 2:1, with side edges e,
+# south and north edges a and b, channels c and strip s:
+#   top width  = 2 e + 4 w + 3 c,   top height = a + h + s + b,   width = 2 height
+#   so h = 2 w + 1.5 c + e - a - b - s. With the core margin m, u = w - 2 m
+#   and v = h - 2 m = 2 u + k, where k = 2 m + 1.5 c + e - a - b - s, and u v = A.
 set macro_area [instance_area fakeram_*]
-set cell_area  [expr {[instance_area *ASAP7*]}]
+set cell_area  [instance_area *ASAP7*]
 set core_target [expr {($macro_area + $cell_area) / $target_utilization}]
-set k [expr {2 * $core_margin + 1.5 * $top_channel - $top_strip_height - $top_edge}]
+set k [expr {2 * $core_margin + 1.5 * $top_channel + $top_side_edge - $top_south_edge \
+  - $top_north_edge - $top_strip_height}]
 set core_width [expr {(-$k + sqrt($k * $k + 8.0 * $core_target)) / 4.0}]
 
 set die_width  [snap_up [expr {$core_width + 2 * $core_margin}] $x_grid]
@@ -93,28 +94,13 @@ tapcell \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Room for hold buffers along each pin edge. The strip starts past the row's
-# end cap, since a fixed cell under a blockage fails the placement check.
-set endcap_width [microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
-set taps {}
-foreach cell [[ord::get_db_block] getInsts] {
-  if {[string match TAPCELL* [[$cell getMaster] getName]]} {
-    lappend taps [lmap value [inst_centre $cell] {microns $value}]
-  }
-}
+# Room for hold buffers along each pin edge. The blockage is soft, so that
+# global placement leaves it free and later repair may fill it.
 foreach inst [macros_of fakeram_*] {
   set box [$inst getBBox]
-  set x1 [expr {[snap_up [expr {[microns [$box xMax]] + $macro_halo}] 0.054] + $endcap_width}]
-  set x2 [expr {$x1 + $hold_keepout_width}]
-  set y1 [microns [$box yMin]]
-  set y2 [microns [$box yMax]]
-  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $hold_keepout_density
-  foreach tap $taps {
-    lassign $tap cx cy
-    if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
-      error "a tap at $cx $cy lies in the hold keep-out of [$inst getName]"
-    }
-  }
+  set x1 [expr {[microns [$box xMax]] + $macro_halo}]
+  create_blockage -region [list $x1 [microns [$box yMin]] \
+    [expr {$x1 + $hold_keepout_width}] [microns [$box yMax]]] -soft
 }
 
 # ----------------------------------------------------------------------------

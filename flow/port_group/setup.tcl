@@ -27,10 +27,13 @@ set x_grid              0.432
 set row_height          0.27
 
 # The die is 2:1 only at the top, so the partition's aspect follows from the
-# top's strip and channels (see the top's setup).
-set top_strip_height    82.08
+# top's strip (82.2 um for its centre-cut wires, rounded up), channels and
+# edges (see the top's setup).
+set top_strip_height    83.0
 set top_channel         7.776
-set top_edge            1.08
+set top_side_edge       1.296
+set top_south_edge      1.08
+set top_north_edge      2.16
 
 # Lane of an SRAM: the first index in its instance name. Role: 256x128 is
 # the low-priority FIFO, the 256x64 named input_buffer the input buffer.
@@ -39,7 +42,6 @@ set input_buffer_pattern {input_buffer}
 
 set macro_halo          1.08
 set hold_keepout_width  3.24
-set hold_keepout_density 40
 
 # ----------------------------------------------------------------------------
 # Pins
