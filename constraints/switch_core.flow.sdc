@@ -1,0 +1,28 @@
+# ============================================================================
+# switch_core.flow.sdc   Layout constraints of the switching core
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# core_clk and axil_clk
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period  970 [get_ports clk]
+create_clock -name axil_clk -period 1940 [get_ports axil_clk]
+
+# axil_clk is clk divided by two outside the core and arrives 30 to 120 ps
+# after clk at the ports, so the offset is its source latency.
+set_clock_latency -source -early  30 [get_clocks axil_clk]
+set_clock_latency -source -late  120 [get_clocks axil_clk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+source [file join [file dirname [file normalize [info script]]] switch_core.common.sdc]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en is left free, so that the shift paths through the scan inputs are
+# timed at the functional periods and get their hold repair in layout. It
+# changes only between shift and capture, so it is given the whole cycle.
+set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
