@@ -1,0 +1,46 @@
+# ============================================================================
+# synth_timing.tcl   Worst paths of a synthesized netlist at SS
+# ============================================================================
+
+set top      $::env(TIMING_TOP)
+set netlist  $::env(TIMING_NETLIST)
+set sdc_file $::env(TIMING_SDC)
+set report   $::env(TIMING_REPORT)
+set lib_dir  [file join $::env(FLOW_HOME) platforms asap7 lib NLDM]
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob [file join $lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
+  }
+}
+foreach sram {fakeram_256x64 fakeram_256x128} {
+  read_liberty [file join $lib_dir $sram.lib]
+}
+foreach view [split [expr {[info exists ::env(TIMING_EXTRA_LIBERTY)] ? $::env(TIMING_EXTRA_LIBERTY) : ""}]] {
+  if {$view ne ""} {
+    read_liberty $view
+  }
+}
+read_verilog $netlist
+link_design $top
+
+set grade_role slow
+read_sdc $sdc_file
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Ideal clocks and no wire load: the figures show logic depth only, ahead of
+# placement and repair.
+set handle [open $report w]
+puts $handle "Synthesized netlist $netlist, SS corner, long-life grade, ideal clocks, no wires"
+puts $handle [format "setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $handle
+
+report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+check_setup -verbose >> $report
