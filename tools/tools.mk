@@ -4,6 +4,11 @@
 
 TOOL_THREADS := 4
 
+# Versions enter the stage stamps, so a new tool reruns its stages.
+SYNTHESIS_VERSION := $(shell gatesyn --version)
+LAYOUT_VERSION    := $(shell laypnr --version)
+PROOF_VERSION     := $(shell eqcheck --version)
+
 # ----------------------------------------------------------------------------
 # Synthesis (gatesyn)
 # ----------------------------------------------------------------------------
