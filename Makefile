@@ -54,7 +54,8 @@ synth: $(BUILD_DIR)/synth.v $(BUILD_DIR)/cells.txt $(BUILD_DIR)/synth_timing.txt
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,--setting "level $(LEVEL)" --setting "parameters $(SYNTH_PARAMETERS)" \
-	  --setting "blackboxes $(BLACKBOXES)" $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(EXTRA_LIBERTY))
+	  --setting "blackboxes $(BLACKBOXES)" --setting "tool $(SYNTHESIS_VERSION)" \
+	  $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(EXTRA_LIBERTY))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 	$(synthesize)
@@ -66,7 +67,7 @@ $(BUILD_DIR)/cells.txt: $(BUILD_DIR)/cells.stamp
 	python3 scripts/cell_report.py $(BUILD_DIR)/synth.v --top $(LEVEL) | tee $@
 
 $(BUILD_DIR)/synth_timing.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$< $(SYNTH_SDC) scripts/synth_timing.tcl $(EXTRA_LIBERTY))
+	$(call stamp,--setting "tool $(LAYOUT_VERSION)" $< $(SYNTH_SDC) scripts/synth_timing.tcl $(EXTRA_LIBERTY))
 
 $(BUILD_DIR)/synth_timing.txt: $(BUILD_DIR)/synth_timing.stamp
 	$(call synthesis_timing,$(BUILD_DIR)/synth.v)
@@ -80,7 +81,8 @@ LAYOUT_INPUTS := flow/common.tcl flow/$(LEVEL)/setup.tcl $(CONSTRAINTS) views/ma
 # $(call layout_rules,STAGE,PREVIOUS OUTPUT,FURTHER INPUTS)
 define layout_rules
 $(BUILD_DIR)/$(1).stamp: $(BUILD_DIR)/$(2) FORCE
-	$$(call stamp,$(LAYOUT_INPUTS) flow/$(LEVEL)/$(1).tcl $(BUILD_DIR)/$(2) $(3))
+	$$(call stamp,--setting "tool $(LAYOUT_VERSION)" --setting "sdc $(SDC_LAYOUT)" \
+	  $(LAYOUT_INPUTS) flow/$(LEVEL)/$(1).tcl $(BUILD_DIR)/$(2) $(3))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	$$(call layout_stage,$(1))
@@ -94,7 +96,7 @@ $(eval $(call layout_rules,place_detail,scan_stitch.odb))
 
 # Netlist of the last global placement, with the scan chains stitched
 $(BUILD_DIR)/placed.stamp: $(BUILD_DIR)/scan_stitch.odb FORCE
-	$(call stamp,$< scripts/write_netlist.tcl)
+	$(call stamp,--setting "tool $(LAYOUT_VERSION)" $< scripts/write_netlist.tcl)
 
 $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.stamp
 	$(call layout_netlist,$(BUILD_DIR)/scan_stitch.odb)
@@ -110,7 +112,7 @@ place:        $(BUILD_DIR)/place_detail.odb
 EQUIVALENCE_INPUTS := $(RTL_FILES) tools/prove.sh scripts/strip_ports.py
 
 $(BUILD_DIR)/equivalence_synth.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$< $(EQUIVALENCE_INPUTS))
+	$(call stamp,--setting "tool $(PROOF_VERSION)" $< $(EQUIVALENCE_INPUTS))
 
 $(BUILD_DIR)/equivalence_synth.txt: $(BUILD_DIR)/equivalence_synth.stamp
 	$(call prove,$(BUILD_DIR)/synth.v,$(BUILD_DIR)/equivalence_synth,) | tee $@
@@ -118,7 +120,7 @@ $(BUILD_DIR)/equivalence_synth.txt: $(BUILD_DIR)/equivalence_synth.stamp
 # The stitched chains drive scan_out, which the RTL ties low, so scan_out is
 # left out of both sides and scan_en is held low.
 $(BUILD_DIR)/equivalence_placed.stamp: $(BUILD_DIR)/placed.v FORCE
-	$(call stamp,$< $(EQUIVALENCE_INPUTS))
+	$(call stamp,--setting "tool $(PROOF_VERSION)" $< $(EQUIVALENCE_INPUTS))
 
 $(BUILD_DIR)/equivalence_placed.txt: $(BUILD_DIR)/equivalence_placed.stamp
 	$(call prove,$(BUILD_DIR)/placed.v,$(BUILD_DIR)/equivalence_placed,scan_out) | tee $@
