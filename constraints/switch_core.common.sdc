@@ -56,10 +56,14 @@ set_output_delay {*}$axil_outside -min   0 [get_ports {scan_out[10]}]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# rst_n and axil_rst_n are asserted asynchronously and enter two-stage
-# synchronizers, so they get no clock edge. Their path to the first stage is
-# bounded by one core period instead, and has no hold check.
+# rst_n is asserted asynchronously into a two-stage synchronizer on
+# core_clk, so its path to the first stage is bounded by one core period.
 set_max_delay -ignore_clock_latency 970 -from [get_ports rst_n]
+# Being asynchronous, rst_n has no hold relation to core_clk.
 set_false_path -hold -from [get_ports rst_n]
+
+# axil_rst_n enters a two-stage synchronizer on axil_clk in the same way. It
+# is bounded by one core period too, half of its own clock's.
 set_max_delay -ignore_clock_latency 970 -from [get_ports axil_rst_n]
+# Being asynchronous, axil_rst_n has no hold relation to axil_clk.
 set_false_path -hold -from [get_ports axil_rst_n]
