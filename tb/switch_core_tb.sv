@@ -935,6 +935,9 @@ module switch_core_tb;
                      high, low, new_high, charged_low));
   endtask
 
+  // The lookup issues in cycle 4 after the link-ID beat, so the first offset
+  // at which the write wins is the one whose write issues in cycle 4, and an
+  // offset k places the write in cycle first_write_first + 4 - k.
   function automatic void race_summary();
     int lookup_first;
     int write_first;
@@ -948,7 +951,9 @@ module switch_core_tb;
     last_lookup_first = -1000;
     first_write_first = 1000;
     line = "";
-    foreach (race_order[offset]) begin
+    for (int offset = -100; offset <= 100; offset++) begin
+      if (!race_order.exists(offset))
+        continue;
       line = {line, race_order[offset] == 1 ? "L" : "W"};
       if (race_order[offset] == 1) begin
         lookup_first++;
@@ -960,12 +965,23 @@ module switch_core_tb;
           first_write_first = offset;
       end
     end
-    $display("NOTE race: %0d trials, lookup first %0d, write first %0d, order by offset %s",
-             race_order.num(), lookup_first, write_first, line);
-    if (lookup_first < 6 || write_first < 3)
-      fail("race: the offsets did not straddle the lookup (fewer than 6 lookup-first or 3 write-first trials)");
-    if (last_lookup_first > first_write_first)
+    $display("NOTE race: %0d trials, lookup first %0d, write first %0d, by offset %s", race_order.num(),
+             lookup_first, write_first, line);
+    if (last_lookup_first > first_write_first) begin
       fail("race: table order is not monotonic in the offset");
+      return;
+    end
+    for (int table_cycle = 3; table_cycle <= 8; table_cycle++) begin
+      int offset;
+      offset = first_write_first + 4 - table_cycle;
+      if (!race_order.exists(offset))
+        fail($sformatf("race: no trial with the write in cycle %0d of the lookup", table_cycle));
+      else begin
+        string order;
+        order = race_order[offset] == 1 ? "lookup first" : "write first";
+        $display("NOTE race: write in cycle %0d of the lookup at offset %0d, %s", table_cycle, offset, order);
+      end
+    end
   endfunction
 
   // ==========================================================================
