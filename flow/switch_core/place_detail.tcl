@@ -9,6 +9,10 @@ load_stage scan_stitch
 global_placement -timing_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
+
+# Pin swaps and restructuring are left out, so that the netlist keeps the
+# synthesized logic for the equivalence check.
+repair_timing -setup -skip_pin_swap
 run_hook DETAIL_PLACE_HOOK
 detailed_placement
 check_placement -verbose
