@@ -181,6 +181,7 @@ module buffer_reader #(
   logic        pop;
   logic [1:0]  push_count;
 
+  // Push and pop counts
   always_comb begin
     pop = queue_count != 3'd0;
     push_count = flight_valid ? (flight_pair ? 2'd2 : 2'd1) : 2'd0;
@@ -213,6 +214,7 @@ module buffer_reader #(
     end
   end
 
+  // Crossbar beat
   always_comb begin
     xbar_valid = pop;
     xbar_data = queue_data[queue_read];

@@ -68,8 +68,7 @@ module desc_queue #(
   localparam int          LAST_INDEX   = DESC_DEPTH - 1;
   localparam logic [10:0] MIN_LENGTH   = 11'd64;
   localparam logic [10:0] MAX_LENGTH   = 11'd1518;
-  // Beats a full-size frame may still need beyond the write pointer: 512
-  // beats of buffer less 380, measured from the start of the head's word.
+  // Buffer beats in use before a frame of 380 beats still fits in 512
   localparam logic [9:0]  ROOM_LIMIT   = 10'd132;
 
   typedef logic [INDEX_WIDTH-1:0] index_t;
@@ -191,6 +190,7 @@ module desc_queue #(
   logic   issue_stored;
   logic   policing_skip;
 
+  // Issue from the receive path or from the entry
   always_comb begin
     issue_direct = !policing_busy && link_valid && (policing_index == receive_index)
                    && entry_valid[policing_index] && !entry_id[policing_index];
@@ -253,6 +253,7 @@ module desc_queue #(
   logic       request_done;
   logic [10:0] capped_length;
 
+  // Raise, skip or wait
   always_comb begin
     request_done = arb_req_valid && arb_gnt_done;
     arbitration_open = entry_valid[arbitration_index] && !entry_arbitrated[arbitration_index];
@@ -286,8 +287,7 @@ module desc_queue #(
     end
   end
 
-  // The reader takes a grant straight from the done pulse, two cycles ahead
-  // of the registered view
+  // Early grant for the reader
   assign grant_now = request_done && arb_gnt_any;
   assign grant_index = arbitration_index;
 
@@ -316,6 +316,7 @@ module desc_queue #(
   logic [4:0] refused_pending;
   logic       refused_emit;
 
+  // Outcome of the head frame
   always_comb begin
     head_fragment = entry_ended[head] && !entry_id[head];
     head_sent = entry_granted[head] && (sent_pending != 2'd0);
@@ -355,6 +356,7 @@ module desc_queue #(
   // Entry state
   // ==========================================================================
 
+  // Control flags
   logic verdict_write;
 
   assign verdict_write = pol_rsp_valid && policing_busy;

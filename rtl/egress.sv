@@ -153,6 +153,7 @@ module egress (
   logic [8:0]   header_beats;
   logic [7:0]   header_words;
 
+  // Header decode and read requests
   always_comb begin
     choose_high = ready_hp;
     header_length = drain_high ? data_hp[10:0] : data_lp[10:0];
@@ -236,6 +237,7 @@ module egress (
   logic        push_final;
   logic        pop;
 
+  // Beats of the returning word
   always_comb begin
     for (int k = 0; k < 4; k++)
       push_beat[k] = flight_high ? ((k < 2) ? data_hp[32*k +: 32] : 32'd0) : data_lp[32*k +: 32];
@@ -303,13 +305,13 @@ module egress (
     if (load) begin
       tx_data <= queue_data[queue_read];
       tx_keep <= queue_keep[queue_read];
-      tx_last <= queue_last[queue_read];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
+      tx_last <= 1'b0;
       sending <= 1'b0;
       queue_write <= '0;
       queue_read <= '0;
@@ -323,8 +325,10 @@ module egress (
         tx_valid <= 1'b1;
       else if (tx_ready)
         tx_valid <= 1'b0;
-      if (load)
+      if (load) begin
+        tx_last <= queue_last[queue_read];
         sending <= !queue_last[queue_read];
+      end
       queue_write <= queue_write + push_count;
       queue_read <= queue_read + 3'(pop);
       queue_count <= queue_count + {1'b0, push_count} - 4'(pop);

@@ -54,6 +54,7 @@ module egress_fifo #(
   logic [8:0]            end_pointer;
   logic [WORD_WIDTH-1:0] word_now;
 
+  // Beat placement and word accounting
   always_comb begin
     slot_now = in_first ? '0 : beat_slot;
     start_now = in_first ? write_pointer : start_pointer;

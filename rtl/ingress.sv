@@ -141,8 +141,7 @@ module ingress (
       crc <= crc_next;
   end
 
-  // The residue is compared one cycle after the last beat to keep the
-  // comparator off the CRC update path.
+  // Residue compare one cycle late
   always_ff @(posedge clk) begin
     if (!rst_n)
       end_pending <= 1'b0;
