@@ -952,6 +952,21 @@ def case_full():
     case.check_delivered(batch + accepted)
     case.expect_order(14, queued + [held])
     case.check_counters()
+    case.note(4)
+
+    # a multicast frame dropped after the wait at one output reaches the other
+    case.write(m.REG_WAIT_LIMIT, wait_limit)
+    case.table_write(0x0C0, entry(bit(10), 1, m.MAX_FRAME))
+    case.table_write(0x0C1, entry(bit(10, 11), 1, m.MAX_FRAME))
+    case.tready([10], TREADY_LOW)
+    blocking = case.frame(0, 0, m.MAX_FRAME, 0x0C0)
+    partial = case.frame(1, beats(m.MAX_FRAME) + 40, 1000, 0x0C1, wait_drop=bit(10))
+    batch = case.send()
+    case.wait_mark(beats(m.MAX_FRAME) + 40 + wait_limit + 2 * beats(1000) + 400)
+    case.tready([10], TREADY_HIGH)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters([0, 1, 10, 11])
     return case
 
 
@@ -1001,6 +1016,7 @@ def case_errors():
     batch.append(case.frame(12, 0, 100, link(12)))
     batch.append(case.frame(13, 0, 64, link(13)))
     batch.append(case.frame(13, 100, 1518, link(13)))
+    batch.append(case.frame(13, 600, 300, link(13), tuser=True))
     batch.append(case.frame(14, 0, 63, link(14), bad_fcs=True))
     batch.append(case.frame(14, 100, 1519, link(14)))
     batch.append(case.frame(14, 600, 100, link(14)))
@@ -1024,6 +1040,19 @@ def case_errors():
     case.write(m.counter_address("DROP_FULL", 12), 0xFFFFFFFF)
     case.write(m.counter_address("TX_FRAMES", 4), 0)
     case.check_counters([12, 4])
+
+    # every port refuses while its receive enable is clear
+    case.write(m.REG_RX_ENABLE, 0)
+    batch = [case.frame(port, 3 * port, 64 + port, link(port)) for port in range(m.PORTS)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.write(m.REG_RX_ENABLE, 0xFFFF)
+    batch = [case.frame(port, 0, 64 + port, link(port)) for port in range(m.PORTS)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
     return case
 
 
@@ -1053,7 +1082,7 @@ def case_core_reset():
     batch = case.send()
     case.wait_mark(600)
     case.frame(9, 0, 100, 0x109)
-    first = case.core_reset(24, m.REG_WAIT_LIMIT, 0x0777, m.REG_ID, 1)
+    first = case.core_reset(40, m.REG_WAIT_LIMIT, 0x0777, m.REG_ID, 1)
     case.op(OP_CHECK_LAST, 0, m.ID_VALUE, 0xFFFFFFFF)
     case.op(OP_EXPECT_CUT, 0, 0xFF00)
     case.wait_idle()

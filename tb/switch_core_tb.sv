@@ -770,13 +770,42 @@ module switch_core_tb;
     $display("NOTE accounts: %0d frames refused at admission (DROP_FULL)", refused);
   endtask
 
+  // With cut_read set, rst_n falls in the cycle after a read of ID is
+  // accepted. That read must be answered with SLVERR unless its data came
+  // back before the reset.
   task automatic core_reset(input int hold, input logic [11:0] write_address,
-                            input logic [31:0] write_data, input logic [11:0] read_address);
+                            input logic [31:0] write_data, input logic [11:0] read_address,
+                            input bit cut_read);
     logic [1:0] write_response;
     logic [1:0] read_response;
     int release_cycle;
     int ready_cycle;
+    int waited;
+    bit cut_answered;
+    logic [1:0] cut_response;
+    logic [31:0] cut_data;
+    cut_answered = 1'b0;
+    cut_response = 2'bxx;
+    cut_data = 'x;
     @(negedge clk);
+    if (cut_read) begin
+      s_axil_araddr = 12'h000;
+      s_axil_arvalid = 1'b1;
+      waited = 0;
+      do begin
+        @(posedge axil_clk);
+        if (s_axil_rvalid === 1'b1) begin
+          cut_answered = 1'b1;
+          cut_response = s_axil_rresp;
+          cut_data = s_axil_rdata;
+        end
+        waited++;
+      end while (s_axil_arready !== 1'b1 && waited < 100);
+      if (s_axil_arready !== 1'b1)
+        fail("core reset: read of ID never accepted before the reset");
+      @(negedge clk);
+      s_axil_arvalid = 1'b0;
+    end
     rst_n = 1'b0;
     core_reset_cycle = cycle;
     core_released = 1'b0;
@@ -786,8 +815,24 @@ module switch_core_tb;
     for (int id = 0; id < frame_count; id++)
       if (frame_mark[id] == -1)
         frame_mark[id] = release_cycle;
-    while (cycle < release_cycle - 1)
+    while (cycle < release_cycle - 1) begin
       @(negedge clk);
+      if (cut_read && !cut_answered && s_axil_rvalid === 1'b1) begin
+        cut_answered = 1'b1;
+        cut_response = s_axil_rresp;
+        cut_data = s_axil_rdata;
+        if (cut_response !== 2'b10)
+          fail($sformatf("core reset: read cut by the reset answered %b, expected SLVERR", cut_response));
+        @(negedge clk);
+      end
+    end
+    if (cut_read) begin
+      if (!cut_answered)
+        fail($sformatf("core reset: read cut by the reset not answered within %0d cycles", hold));
+      else if (cut_response === 2'b00 && cut_data !== ID_VALUE)
+        fail($sformatf("core reset: read answered before the reset returned %h", cut_data));
+      $display("NOTE core reset: read cut by the reset answered %b", cut_response);
+    end
     fork
       begin
         @(negedge clk);
@@ -1100,7 +1145,7 @@ module switch_core_tb;
           if (pol_max != int'(b))
             fail($sformatf("policing latency %0d cycles, specified %0d", pol_max, b));
         end
-        OP_CORE_RESET: core_reset(int'(a), b[11:0], c, d[11:0]);
+        OP_CORE_RESET: core_reset(int'(a), b[11:0], c, d[11:0], e[0]);
         OP_AXIL_RESET: axil_reset(int'(a), b[11:0], c, d[11:0], int'(e));
         OP_CHECK_LAST: begin
           if ((last_read & c) !== (b & c))
