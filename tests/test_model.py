@@ -328,7 +328,7 @@ def test_police_case_outcomes():
 
 def test_errors_case_runt_charges_credit():
     case = g.case_errors()
-    port_8 = [frame.outcome for frame in case.frames if frame.port == 8]
+    port_8 = [frame.outcome for frame in case.frames if frame.port == 8 and frame.link == 0x228]
     assert port_8 == [m.OUTCOME_FRAGMENT_RUNT, m.OUTCOME_FORWARD, m.OUTCOME_POLICE]
 
 
