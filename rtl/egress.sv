@@ -27,8 +27,11 @@ module egress (
 );
 
   // A frame goes out once this many beats wait, enough to ride over the
-  // read slots that the FIFO writes take while it is sent.
-  localparam logic [3:0] START_BEATS = 4'd6;
+  // read slots that the FIFO writes take while it is sent. A low-priority
+  // word refills four beats and its FIFO has slots to spare, so one word
+  // is enough there.
+  localparam logic [4:0] START_HIGH = 5'd14;
+  localparam logic [4:0] START_LOW  = 5'd4;
 
   // ==========================================================================
   // Frame receive
@@ -144,7 +147,7 @@ module egress (
   logic [1:0]   last_bytes;
   logic         flight_valid;
   logic         flight_high;
-  logic [3:0]   queue_count;
+  logic [4:0]   queue_count;
   logic         queue_room;
   logic         choose_high;
   logic         header_grant;
@@ -161,8 +164,8 @@ module egress (
     header_words = drain_high ? 8'((header_beats + 9'd1) >> 1) : 8'((header_beats + 9'd3) >> 2);
 
     // Room for one more word, counting the one in flight
-    queue_room = ({1'b0, queue_count} + (flight_valid ? (flight_high ? 5'd2 : 5'd4) : 5'd0)
-                  + (drain_high ? 5'd2 : 5'd4)) <= 5'd8;
+    queue_room = ({1'b0, queue_count} + (flight_valid ? (flight_high ? 6'd2 : 6'd4) : 6'd0)
+                  + (drain_high ? 6'd2 : 6'd4)) <= 6'd16;
 
     request_hp = 1'b0;
     request_lp = 1'b0;
@@ -227,11 +230,13 @@ module egress (
   // Transmit beat queue
   // ==========================================================================
 
-  logic [31:0] queue_data [8];
-  logic        queue_last [8];
-  logic [3:0]  queue_keep [8];
-  logic [2:0]  queue_write;
-  logic [2:0]  queue_read;
+  logic [31:0] queue_data [16];
+  logic        queue_high_beat [16];
+  logic        queue_high;
+  logic        queue_last [16];
+  logic [3:0]  queue_keep [16];
+  logic [3:0]  queue_write;
+  logic [3:0]  queue_read;
   logic [2:0]  push_count;
   logic [31:0] push_beat [4];
   logic        push_final;
@@ -266,17 +271,18 @@ module egress (
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < push_count) begin
-        queue_data[queue_write + 3'(k)] <= push_beat[k];
-        queue_last[queue_write + 3'(k)] <= push_final && (3'(k + 1) == push_count);
+        queue_data[queue_write + 4'(k)] <= push_beat[k];
+        queue_high_beat[queue_write + 4'(k)] <= flight_high;
+        queue_last[queue_write + 4'(k)] <= push_final && (3'(k + 1) == push_count);
         if (push_final && (3'(k + 1) == push_count)) begin
           case (last_bytes)
-            2'd1:    queue_keep[queue_write + 3'(k)] <= 4'b0001;
-            2'd2:    queue_keep[queue_write + 3'(k)] <= 4'b0011;
-            2'd3:    queue_keep[queue_write + 3'(k)] <= 4'b0111;
-            default: queue_keep[queue_write + 3'(k)] <= 4'b1111;
+            2'd1:    queue_keep[queue_write + 4'(k)] <= 4'b0001;
+            2'd2:    queue_keep[queue_write + 4'(k)] <= 4'b0011;
+            2'd3:    queue_keep[queue_write + 4'(k)] <= 4'b0111;
+            default: queue_keep[queue_write + 4'(k)] <= 4'b1111;
           endcase
         end else begin
-          queue_keep[queue_write + 3'(k)] <= 4'b1111;
+          queue_keep[queue_write + 4'(k)] <= 4'b1111;
         end
       end
     end
@@ -292,11 +298,14 @@ module egress (
   logic       sending;
   logic       may_load;
   logic       load;
-  logic [3:0] lasts_queued;
+  logic [4:0] lasts_queued;
+
+  assign queue_high = queue_high_beat[queue_read];
 
   always_comb begin
-    may_load = run && (queue_count != 4'd0)
-               && (sending || (queue_count >= START_BEATS) || (lasts_queued != 4'd0));
+    may_load = run && (queue_count != 5'd0)
+               && (sending || (queue_count >= (queue_high ? START_HIGH : START_LOW))
+                   || (lasts_queued != 5'd0));
     load = may_load && (!tx_valid || tx_ready);
     pop = load;
   end
@@ -329,10 +338,10 @@ module egress (
         tx_last <= queue_last[queue_read];
         sending <= !queue_last[queue_read];
       end
-      queue_write <= queue_write + push_count;
-      queue_read <= queue_read + 3'(pop);
-      queue_count <= queue_count + {1'b0, push_count} - 4'(pop);
-      lasts_queued <= lasts_queued + 4'(push_final) - 4'(pop && queue_last[queue_read]);
+      queue_write <= queue_write + 4'(push_count);
+      queue_read <= queue_read + 4'(pop);
+      queue_count <= queue_count + {2'b0, push_count} - 5'(pop);
+      lasts_queued <= lasts_queued + 5'(push_final) - 5'(pop && queue_last[queue_read]);
       evt_tx_frame <= tx_valid && tx_ready && tx_last;
     end
   end

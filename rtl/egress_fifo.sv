@@ -116,17 +116,17 @@ module egress_fifo #(
 
   // A read goes ahead of a data word once, since words arrive no faster than
   // every other cycle; a word that has waited, or is about to be replaced,
-  // goes at once. Headers take the cycles left over, always after the data
-  // of their own frame.
+  // goes at once. A header goes right after the data of its own frame and
+  // ahead of reads, so it is written before the next frame can commit.
   logic data_waited;
   logic data_urgent;
   logic write_data;
 
   always_comb begin
-    data_urgent = data_waited || (in_valid && word_complete && word_fits);
+    data_urgent = data_waited || header_pending || (in_valid && word_complete && word_fits);
     write_data = data_pending && (data_urgent || !read_request);
-    read_granted = read_request && !write_data;
-    write_header = header_pending && !data_pending && !read_request;
+    write_header = header_pending && !data_pending;
+    read_granted = read_request && !write_data && !write_header;
   end
 
   assign frame_ready = read_pointer != committed_pointer;
