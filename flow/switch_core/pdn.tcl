@@ -12,8 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Rails and the M5 and M6 straps serve the strip's cells. M7 to M9 form the
-# mesh over the whole die, fed at the bumps on M9.
-define_pdn_grid -name core -voltage_domains CORE
+# mesh over the whole die, fed at the bumps on M9. The M9 straps are the
+# supply pins, so that the grid can be checked from its own terminals.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.096 -pitch 4.32 -offset 1.08
