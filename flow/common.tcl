@@ -98,6 +98,8 @@ proc report_stage {stage {parasitics placement}} {
     -fields {slew cap fanout} -digits 1              >> $report
   report_check_types -max_slew -max_capacitance \
     -max_fanout -violators                           >> $report
+  check_setup -verbose -unconstrained_endpoints -multiple_clock \
+    -no_clock -loops -generated_clocks               >> $report
   set summary [area_summary]
   set handle [open $report a]
   puts $handle $summary
