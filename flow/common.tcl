@@ -36,11 +36,14 @@ proc read_kit_lefs {} {
   }
 }
 
-# Slow corner only: placement is judged at SS with the long-life grade.
+# One corner a session, SS unless a view of another corner is written
+set corner [setting CORNER slow]
+set corner_libs [dict get {slow SS fast FF} $corner]
+
 proc read_kit_liberty {} {
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach file [glob [file join $::lib_dir asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] {
+      foreach file [glob [file join $::lib_dir asap7sc7p5t_${group}_${vt}_${::corner_libs}_nldm_*.lib*]] {
         read_liberty $file
       }
     }
@@ -51,7 +54,7 @@ proc read_kit_liberty {} {
 }
 
 proc read_constraints {} {
-  set ::grade_role slow
+  set ::grade_role $::corner
   read_sdc [require_file $::sdc_file]
   source [require_file $::grade_file]
   source [file join $::platform_dir setRC.tcl]
