@@ -76,6 +76,8 @@ $(BUILD_DIR)/synth_timing.txt: $(BUILD_DIR)/synth_timing.stamp
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+# Layout reads SDC_LAYOUT, which leaves scan_en free, so that the shift paths
+# are timed and repaired for hold along with the functional ones.
 LAYOUT_INPUTS := flow/common.tcl flow/$(LEVEL)/setup.tcl $(CONSTRAINTS) views/mac_pin_order.csv
 
 # $(call layout_rules,STAGE,PREVIOUS OUTPUT,FURTHER INPUTS)
