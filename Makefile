@@ -153,12 +153,15 @@ ci:
 	$(MAKE) LEVEL=port_group synth equivalence-placed check-layout early-placed
 	$(MAKE) LEVEL=switch_core synth early-synth
 
-signoff: signoff-port_group signoff-switch_core
+# Each level is judged even where the other fails.
+signoff:
+	$(MAKE) -k signoff-port_group signoff-switch_core
 
 signoff-port_group:
 	$(MAKE) LEVEL=port_group synth place
 	signoff run signoff/port_group.toml
 
-signoff-switch_core: signoff-port_group
+signoff-switch_core:
+	$(MAKE) LEVEL=port_group place
 	$(MAKE) LEVEL=switch_core synth
 	signoff run signoff/switch_core.toml
