@@ -56,8 +56,8 @@ foreach sram {fakeram_256x64 fakeram_256x128} {
 if {[llength [all_clocks]] == 0} {
   error "long_life: no clock defined yet, source the grade after create_clock"
 }
-set_max_transition           120 [current_design]
-set_max_transition -clock_path 60 [all_clocks]
+set_max_transition             120 [current_design]
+set_max_transition -clock_path  60 [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Clock trunk layers
