@@ -862,8 +862,49 @@ module switch_core_tb;
     logic [1:0] write_response;
     logic [1:0] read_response;
     int waited;
+    logic [31:0] old_high;
+    logic [31:0] old_low;
+    logic [31:0] new_high;
+    logic [31:0] new_low;
+    logic [31:0] high;
+    logic [31:0] low;
+    bit address_done;
+    bit data_done;
+    if (mode == 2) begin
+      axil_read(REG_TBL_DATA_HI, new_high);
+      axil_read(REG_TBL_DATA_LO, new_low);
+      axil_write(REG_TBL_CMD, 32'd1, 4'hF, 2'b00);
+      axil_read(REG_TBL_DATA_HI, old_high);
+      axil_read(REG_TBL_DATA_LO, old_low);
+      axil_write(REG_TBL_DATA_HI, new_high, 4'hF, 2'b00);
+      axil_write(REG_TBL_DATA_LO, new_low, 4'hF, 2'b00);
+    end
     @(negedge clk);
-    if (mode == 0) begin
+    if (mode == 2) begin
+      s_axil_awaddr = REG_TBL_CMD;
+      s_axil_awvalid = 1'b1;
+      s_axil_wdata = 32'd2;
+      s_axil_wstrb = 4'hF;
+      s_axil_wvalid = 1'b1;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      waited = 0;
+      while (!(address_done && data_done) && waited < 100) begin
+        @(posedge axil_clk);
+        if (s_axil_awready === 1'b1)
+          address_done = 1'b1;
+        if (s_axil_wready === 1'b1)
+          data_done = 1'b1;
+        @(negedge clk);
+        if (address_done)
+          s_axil_awvalid = 1'b0;
+        if (data_done)
+          s_axil_wvalid = 1'b0;
+        waited++;
+      end
+      if (!(address_done && data_done))
+        fail("AXI4-Lite reset: table write never accepted");
+    end else if (mode == 0) begin
       s_axil_rready = 1'b0;
       s_axil_araddr = 12'h000;
       s_axil_arvalid = 1'b1;
@@ -890,7 +931,8 @@ module switch_core_tb;
         waited++;
       end while (!(s_axil_awready === 1'b1) && waited < 20);
     end
-    @(negedge clk);
+    if (mode != 2)
+      @(negedge clk);
     axil_rst_n = 1'b0;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
@@ -921,6 +963,20 @@ module switch_core_tb;
     join
     if (write_response !== 2'b00 || read_response !== 2'b00)
       fail($sformatf("AXI4-Lite reset: first accesses answered %b and %b", write_response, read_response));
+
+    // a table write cut by the reset either completed in the core or never reached it
+    if (mode == 2) begin
+      axil_write(REG_TBL_CMD, 32'd1, 4'hF, 2'b00);
+      axil_read(REG_TBL_DATA_HI, high);
+      axil_read(REG_TBL_DATA_LO, low);
+      if ({high, low[31:21]} === {new_high, new_low[31:21]})
+        $display("NOTE AXI4-Lite reset: the cut table write completed");
+      else if ({high, low[31:21]} === {old_high, old_low[31:21]})
+        $display("NOTE AXI4-Lite reset: the cut table write did not reach the table");
+      else
+        fail($sformatf("AXI4-Lite reset: entry %h_%h after a cut table write, neither %h_%h nor %h_%h",
+                       high, low, old_high, old_low, new_high, new_low));
+    end
   endtask
 
   task automatic read_entry(input logic [15:0] link, output logic [31:0] high, output logic [31:0] low);
