@@ -148,7 +148,13 @@ eqcheck:
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: ci signoff signoff-port_group signoff-switch_core
+.PHONY: test ci signoff signoff-port_group signoff-switch_core
+test:
+	python3 -m pytest -q tests
+	signoff run signoff/port_group.toml --only lock,design,bench
+	signoff run signoff/switch_core.toml --only lock,design,bench
+	$(MAKE) ci
+
 ci:
 	$(MAKE) LEVEL=port_group synth equivalence-placed check-layout early-placed
 	$(MAKE) LEVEL=switch_core synth early-synth

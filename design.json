@@ -9,6 +9,7 @@
     "rtl/ingress.sv",
     "rtl/desc_queue.sv",
     "rtl/buffer_reader.sv",
+    "rtl/egress_fifo.sv",
     "rtl/egress.sv",
     "rtl/port_group.sv",
     "rtl/oldest_pick.sv",
@@ -23,16 +24,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.97, "target_ns": 0.97},
-    {"port": "axil_clk", "period_ns": 1.94, "target_ns": 1.94}
+    {
+      "port": "clk",
+      "period_ns": 0.97,
+      "target_ns": 0.97
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.94,
+      "target_ns": 1.94
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "switch_core_tb",
-    "files": ["tb/switch_core_tb.sv"],
+    "files": [
+      "tb/switch_core_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,9 +74,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/swc_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/switch_core.func.sdc"]},
-  "goal": {"figure": "bench_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/switch_core.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

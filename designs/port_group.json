@@ -8,15 +8,30 @@
     "rtl/ingress.sv",
     "rtl/desc_queue.sv",
     "rtl/buffer_reader.sv",
+    "rtl/egress_fifo.sv",
     "rtl/egress.sv",
     "rtl/port_group.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.97, "target_ns": 0.97}
+    {
+      "port": "clk",
+      "period_ns": 0.97,
+      "target_ns": 0.97
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "frame_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "frame_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "switch_core_tb",
     "files": [
@@ -34,7 +49,9 @@
     ],
     "instance": "dut.u_port_group0",
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,9 +70,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/swc_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/port_group.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/port_group.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

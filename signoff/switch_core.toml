@@ -36,6 +36,18 @@ model = ["sim/models/fakeram_256x64.v"]
 name  = "fakeram_256x128"
 model = ["sim/models/fakeram_256x128.v"]
 
+[[macro]]
+name  = "port_group"
+
+# ----------------------------------------------------------------------------
+# Scan port budgets
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
