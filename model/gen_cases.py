@@ -483,7 +483,7 @@ def workload_link(port):
 
 
 def case_workload():
-    case = Case("workload", 40000, "sustained workload")
+    case = Case("workload", 24000, "sustained workload")
     rng = random.Random(664)
     for port in range(m.PORTS):
         case.table_write(workload_link(port), entry(bit(workload_output(port)), 0, m.MAX_FRAME,
@@ -507,7 +507,7 @@ def case_workload():
 # ----------------------------------------------------------------------------
 
 def case_latency():
-    case = Case("latency", 40000, "policing latency and registers")
+    case = Case("latency", 12000, "policing latency and registers")
 
     for address in (m.REG_ID, m.REG_TICK_CYCLES, m.REG_WAIT_LIMIT, m.REG_RX_ENABLE,
                     m.REG_POL_CYCLES, m.REG_TBL_INDEX, m.REG_TBL_DATA_LO, m.REG_TBL_DATA_HI):
@@ -586,7 +586,7 @@ def case_latency():
 # ----------------------------------------------------------------------------
 
 def case_police():
-    case = Case("police", 60000, "policing verdicts and counters")
+    case = Case("police", 22000, "policing verdicts and counters")
 
     # links without a usable entry
     case.table_write(9, entry(bit(4)))
@@ -701,7 +701,7 @@ def one_bank_links(count):
 
 
 def case_lookup():
-    case = Case("lookup", 40000, "table lookup rate")
+    case = Case("lookup", 8000, "table lookup rate")
     spread = [0x200 + 0x11 * port for port in range(m.PORTS)]
     spread = []
     for port in range(m.PORTS):
@@ -749,7 +749,7 @@ def case_lookup():
 # ----------------------------------------------------------------------------
 
 def case_multicast():
-    case = Case("multicast", 60000, "multicast delivery and hold-and-wait")
+    case = Case("multicast", 15000, "multicast delivery and hold-and-wait")
 
     case.table_write(0x050, entry(bit(1, 3, 5, 7, 9, 11, 13, 15)))
     case.table_write(0x051, entry(0xFFFF, 1, 600))
@@ -823,7 +823,7 @@ def case_multicast():
 # ----------------------------------------------------------------------------
 
 def case_priority():
-    case = Case("priority", 40000, "strict priority at the output")
+    case = Case("priority", 12000, "strict priority at the output")
     case.table_write(0x030, entry(bit(4), 0, 256))
     case.table_write(0x031, entry(bit(4), 1, 128))
     case.tready([4], TREADY_LOW)
@@ -871,7 +871,7 @@ def case_priority():
 # ----------------------------------------------------------------------------
 
 def case_full():
-    case = Case("full", 60000, "output FIFO full and the bounded wait")
+    case = Case("full", 25000, "output FIFO full and the bounded wait")
 
     # over-length frame into a nearly full high-priority FIFO
     case.table_write(0x0F1, entry(bit(10), 1, 200))
@@ -971,7 +971,7 @@ def case_full():
 # ----------------------------------------------------------------------------
 
 def case_errors():
-    case = Case("errors", 40000, "frame errors and outcomes")
+    case = Case("errors", 11000, "frame errors and outcomes")
 
     for port in range(m.PORTS):
         case.table_write(0x200 + port, entry(bit((port + 8) % m.PORTS), port & 1))
@@ -1057,7 +1057,7 @@ def case_errors():
 # ----------------------------------------------------------------------------
 
 def case_core_reset():
-    case = Case("core_reset", 60000, "core reset in mid-traffic")
+    case = Case("core_reset", 8000, "core reset in mid-traffic")
 
     for port in range(8):
         case.table_write(0x100 + port, entry(bit(port + 8), port & 1))
@@ -1109,7 +1109,7 @@ def case_core_reset():
 # ----------------------------------------------------------------------------
 
 def case_axil_reset():
-    case = Case("axil_reset", 60000, "AXI4-Lite reset in mid-transaction")
+    case = Case("axil_reset", 9000, "AXI4-Lite reset in mid-transaction")
 
     for port in range(m.PORTS):
         case.table_write(0x140 + port, entry(bit((port + 3) % m.PORTS), port & 1))
@@ -1169,7 +1169,7 @@ RACE_OFFSETS = range(-22, 19)
 
 
 def case_table_race():
-    case = Case("table_race", 80000, "register writes against policing")
+    case = Case("table_race", 33000, "register writes against policing")
     old = entry(bit(RACE_OLD_OUTPUT), 0, m.MAX_FRAME, RACE_GAP, 0)
     new = entry(bit(RACE_NEW_OUTPUT), 0, m.MAX_FRAME, RACE_GAP, 0)
     for offset in RACE_OFFSETS:
@@ -1222,7 +1222,7 @@ POLICE_MARGIN = 24
 
 
 def case_random(seed):
-    case = Case(f"random_{seed}", 150000, f"random mix, seed {seed}")
+    case = Case(f"random_{seed}", 56000, f"random mix, seed {seed}")
     rng = random.Random(seed * 7919 + 11)
     case.write(m.REG_WAIT_LIMIT, 0xFFFF)
 
