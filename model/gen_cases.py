@@ -319,7 +319,6 @@ class Case:
                 margin_check(self.name, items, hypothesis["table"], result)
                 if verdicts is None:
                     verdicts = result
-                    final_table = table
                 elif verdicts != result:
                     raise ValueError(f"{self.name}: verdicts depend on timing")
             hypothesis["table"] = table
@@ -702,7 +701,6 @@ def one_bank_links(count):
 
 def case_lookup():
     case = Case("lookup", 8000, "table lookup rate")
-    spread = [0x200 + 0x11 * port for port in range(m.PORTS)]
     spread = []
     for port in range(m.PORTS):
         link = 0x200 + port
@@ -884,7 +882,7 @@ def case_full():
     case.tready([10], TREADY_LOW)
     case.op(OP_LOG_CLEAR)
     fill = [case.frame(port, 100 * port, 200, 0x0F1) for port in range(9)]
-    over = case.frame(9, 1000, m.MAX_FRAME, 0x0F2)
+    case.frame(9, 1000, m.MAX_FRAME, 0x0F2)
     check = case.frame(11, 1500, 160, 0x0F3)
     batch = case.send()
     case.wait_mark(2500)
@@ -909,8 +907,8 @@ def case_full():
     wait_limit = 600
     case.write(m.REG_WAIT_LIMIT, wait_limit)
     case.tready([12], TREADY_LOW)
-    first = case.frame(13, 0, m.MAX_FRAME, 0x0E0)
-    second = case.frame(14, 1, m.MAX_FRAME, 0x0E0, wait_drop=bit(12))
+    case.frame(13, 0, m.MAX_FRAME, 0x0E0)
+    case.frame(14, 1, m.MAX_FRAME, 0x0E0, wait_drop=bit(12))
     batch = case.send()
     raised = 1 + 1 + m.UNCONTENDED_VERDICT_CYCLE
     case.wait_mark(raised + wait_limit - 150)
@@ -937,7 +935,7 @@ def case_full():
     case.op(OP_LOG_CLEAR)
     queued = [case.frame(port, port, 400, 0x0D0) for port in range(6)]
     held = case.frame(6, 200, m.MAX_FRAME, 0x0D1)
-    refused = case.frame(6, 200 + beats(m.MAX_FRAME), 64, 0x0D2, outcome=m.OUTCOME_FULL, out_mask=0)
+    case.frame(6, 200 + beats(m.MAX_FRAME), 64, 0x0D2, outcome=m.OUTCOME_FULL, out_mask=0)
     batch = case.send()
     case.wait_mark(1800)
     case.tready([14], TREADY_HIGH)
@@ -955,8 +953,8 @@ def case_full():
     case.table_write(0x0C0, entry(bit(10), 1, m.MAX_FRAME))
     case.table_write(0x0C1, entry(bit(10, 11), 1, m.MAX_FRAME))
     case.tready([10], TREADY_LOW)
-    blocking = case.frame(0, 0, m.MAX_FRAME, 0x0C0)
-    partial = case.frame(1, beats(m.MAX_FRAME) + 40, 1000, 0x0C1, wait_drop=bit(10))
+    case.frame(0, 0, m.MAX_FRAME, 0x0C0)
+    case.frame(1, beats(m.MAX_FRAME) + 40, 1000, 0x0C1, wait_drop=bit(10))
     batch = case.send()
     case.wait_mark(beats(m.MAX_FRAME) + 40 + wait_limit + 2 * beats(1000) + 400)
     case.tready([10], TREADY_HIGH)
@@ -1074,7 +1072,7 @@ def case_core_reset():
     for port in range(8):
         for _ in range(2):
             traffic.append(case.frame(port, 0, m.MAX_FRAME, 0x100 + port, may_lose=True))
-    cut = case.frame(8, 300, m.MAX_FRAME, 0x108, may_lose=True, out_mask=0)
+    case.frame(8, 300, m.MAX_FRAME, 0x108, may_lose=True, out_mask=0)
     batch = case.send()
     case.wait_mark(600)
     case.frame(9, 0, 100, 0x109)
