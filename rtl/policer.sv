@@ -31,7 +31,7 @@ module policer (
     OP_SCRUB  = 2'd3
   } operation_t;
 
-  // Bank of a link ID, one-hot; the bank address is index[9:2]
+  // One-hot bank of a link ID, whose bank address is index[9:2]
   function automatic logic [3:0] bank_of(input logic [9:0] index);
     logic [1:0] bank;
     bank = index[1:0] ^ index[3:2] ^ index[5:4] ^ index[7:6] ^ index[9:8];
