@@ -14,20 +14,18 @@ module buffer_reader #(
   output logic [INDEX_WIDTH-1:0] fetch_index,
   output logic                   fetch_active,
   output logic [8:0]             fetch_word,
-  output logic [INDEX_WIDTH-1:0] fetch_index_next,
   output logic                   fetch_pass,
-  input  logic                   fetch_valid,
-  input  logic                   fetch_granted,
-  input  logic                   fetch_skip,
-  input  logic [9:0]             fetch_start,
-  input  logic                   fetch_ended,
-  input  logic [8:0]             fetch_last_index,
-  input  logic [3:0]             fetch_last_keep,
-  input  logic                   fetch_last_good,
+  input  logic [1:0]             fetch_valid,
+  input  logic [1:0]             fetch_granted,
+  input  logic [1:0]             fetch_skip,
+  input  logic [19:0]            fetch_start,
+  input  logic [1:0]             fetch_ended,
+  input  logic [17:0]            fetch_last_index,
+  input  logic [7:0]             fetch_last_keep,
+  input  logic [1:0]             fetch_last_good,
+  input  logic                   follow_multi,
   input  logic                   grant_now,
   input  logic [INDEX_WIDTH-1:0] grant_index,
-  input  logic                   follow_ready,
-  input  logic [9:0]             follow_start,
   output logic                   frame_sent,
 
   output logic                   buffer_ce,
@@ -72,20 +70,46 @@ module buffer_reader #(
   logic       frame_done;
   logic       skip_frame;
 
+  // Entry in use, from the view that holds it this cycle
+  logic       advanced;
+  logic       view_valid;
+  logic       view_granted;
+  logic       view_skip;
+  logic [9:0] view_start;
+  logic       view_ended;
+  logic [8:0] view_last_index;
+  logic [3:0] view_last_keep;
+  logic       view_last_good;
+  logic       follow_ready;
+  logic [9:0] follow_start;
+
+  always_comb begin
+    view_valid = advanced ? fetch_valid[1] : fetch_valid[0];
+    view_granted = advanced ? fetch_granted[1] : fetch_granted[0];
+    view_skip = advanced ? fetch_skip[1] : fetch_skip[0];
+    view_start = advanced ? fetch_start[19:10] : fetch_start[9:0];
+    view_ended = advanced ? fetch_ended[1] : fetch_ended[0];
+    view_last_index = advanced ? fetch_last_index[17:9] : fetch_last_index[8:0];
+    view_last_keep = advanced ? fetch_last_keep[7:4] : fetch_last_keep[3:0];
+    view_last_good = advanced ? fetch_last_good[1] : fetch_last_good[0];
+    follow_ready = !advanced && fetch_valid[1] && fetch_granted[1] && follow_multi;
+    follow_start = fetch_start[19:10];
+  end
+
   always_comb begin
     grant_early = grant_held || (grant_now && (grant_index == fetch_index));
-    frame_ready = active || (fetch_valid && (fetch_granted || grant_early));
-    position = active ? fetch_beat : fetch_start;
+    frame_ready = active || (view_valid && (view_granted || grant_early));
+    position = active ? fetch_beat : view_start;
     beat_number = active ? fetch_count : 9'd0;
     distance = written_seen - position;
     available = (distance > 10'd512) ? 10'd0 : distance;
 
     // Before the frame has ended, a beat goes only once a later one exists
-    first_last = beat_number == fetch_last_index;
-    first_ok = fetch_ended ? (available >= 10'd1) : (available >= 10'd2);
-    second_last = (beat_number + 9'd1) == fetch_last_index;
+    first_last = beat_number == view_last_index;
+    first_ok = view_ended ? (available >= 10'd1) : (available >= 10'd2);
+    second_last = (beat_number + 9'd1) == view_last_index;
     second_ok = !position[0] && !first_last
-                && (fetch_ended ? (available >= 10'd2) : (available >= 10'd3));
+                && (view_ended ? (available >= 10'd2) : (available >= 10'd3));
 
     // A frame ending in a low half hands the high half to the next frame
     carry = !position[0] && first_last && follow_ready && (follow_start == position + 10'd1)
@@ -93,29 +117,26 @@ module buffer_reader #(
 
     issue = slot_read && frame_ready && first_ok;
     frame_done = issue && (first_last || (second_ok && second_last));
-    skip_frame = !active && fetch_valid && fetch_skip;
+    skip_frame = !active && view_valid && view_skip;
   end
 
   assign fetch_pass = frame_done || skip_frame;
-
-  always_comb begin
-    fetch_index_next = fetch_index;
-    if (frame_done || skip_frame)
-      fetch_index_next = (fetch_index == index_t'(LAST_INDEX)) ? '0 : fetch_index + index_t'(1);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       written_seen <= '0;
       fetch_index <= '0;
+      advanced <= 1'b0;
       grant_held <= 1'b0;
       active <= 1'b0;
       fetch_beat <= '0;
       fetch_count <= '0;
     end else begin
       written_seen <= written_beat;
-      fetch_index <= fetch_index_next;
-      grant_held <= grant_early && (fetch_index_next == fetch_index);
+      advanced <= fetch_pass;
+      grant_held <= grant_early && !fetch_pass;
+      if (fetch_pass)
+        fetch_index <= (fetch_index == index_t'(LAST_INDEX)) ? '0 : fetch_index + index_t'(1);
       if (frame_done && carry) begin
         active <= 1'b1;
         fetch_beat <= position + 10'd2;
@@ -160,8 +181,8 @@ module buffer_reader #(
       flight_pair <= second_ok || carry;
       flight_first_last <= first_last;
       flight_second_last <= second_ok && second_last;
-      flight_keep <= fetch_last_keep;
-      flight_good <= fetch_last_good;
+      flight_keep <= view_last_keep;
+      flight_good <= view_last_good;
     end
   end
 

@@ -3,6 +3,7 @@
 // ============================================================================
 
 module crc32_update (
+  input  logic        start,         // take the initial value in place of crc
   input  logic [31:0] crc,
   input  logic [31:0] data,
   input  logic [1:0]  byte_count,    // 0 stands for four bytes
@@ -10,8 +11,9 @@ module crc32_update (
 );
 
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
+  localparam logic [31:0] INITIAL    = 32'hFFFFFFFF;
 
-  // Bit-serial reflected update, unrolled into an XOR network
+  // Bit-serial reflected update, used only on constants
   function automatic logic [31:0] advance(
     input logic [31:0] state,
     input logic [31:0] bytes,
@@ -28,23 +30,34 @@ module crc32_update (
     return value;
   endfunction
 
-  // Four parallel widths and a select, so the narrow cases do not sit
-  // behind the XOR depth of the wide one.
-  logic [31:0] after_one;
-  logic [31:0] after_two;
-  logic [31:0] after_three;
-  logic [31:0] after_four;
+  // The update is linear, so each result bit is a flat XOR of register and
+  // data bits. The initial value enters as a constant after the register
+  // terms, which keeps the frame-start select off the XOR trees.
+  logic [31:0] state_term [4];
+  logic [31:0] data_term  [4];
+  logic [31:0] after      [4];
 
   always_comb begin
-    after_one = advance(crc, data, 1);
-    after_two = advance(crc, data, 2);
-    after_three = advance(crc, data, 3);
-    after_four = advance(crc, data, 4);
+    for (int width = 1; width <= 4; width++) begin
+      state_term[width-1] = '0;
+      data_term[width-1] = '0;
+      for (int b = 0; b < 32; b++) begin
+        if (crc[b])
+          state_term[width-1] = state_term[width-1] ^ advance(32'd1 << b, 32'd0, width);
+      end
+      for (int b = 0; b < 8 * width; b++) begin
+        if (data[b])
+          data_term[width-1] = data_term[width-1] ^ advance(32'd0, 32'd1 << b, width);
+      end
+      after[width-1] = (start ? advance(INITIAL, 32'd0, width) : state_term[width-1])
+                       ^ data_term[width-1];
+    end
+
     case (byte_count)
-      2'd1:    crc_next = after_one;
-      2'd2:    crc_next = after_two;
-      2'd3:    crc_next = after_three;
-      default: crc_next = after_four;
+      2'd1:    crc_next = after[0];
+      2'd2:    crc_next = after[1];
+      2'd3:    crc_next = after[2];
+      default: crc_next = after[3];
     endcase
   end
 

@@ -13,12 +13,14 @@ module desc_queue #(
   input  logic                   frame_admit,
   input  logic                   frame_refuse,
   input  logic [9:0]             write_beat,
-  input  logic [9:0]             write_beat_next,
+  input  logic                   write_step,
   input  logic                   link_valid,
   input  logic [15:0]            link_id,
   input  logic                   long_valid,
   input  logic                   end_valid,
   input  logic [10:0]            end_length,
+  input  logic [8:0]             end_last_index,
+  input  logic [1:0]             end_last_bytes,
   input  logic                   end_crc_ok,
   input  logic                   end_mac_error,
   output logic                   can_admit,
@@ -41,20 +43,18 @@ module desc_queue #(
   input  logic [INDEX_WIDTH-1:0] fetch_index,
   input  logic                   fetch_active,
   input  logic [8:0]             fetch_word,
-  input  logic [INDEX_WIDTH-1:0] fetch_index_next,
   input  logic                   fetch_pass,
-  output logic                   fetch_valid,
-  output logic                   fetch_granted,
-  output logic                   fetch_skip,
-  output logic [9:0]             fetch_start,
-  output logic                   fetch_ended,
-  output logic [8:0]             fetch_last_index,
-  output logic [3:0]             fetch_last_keep,
-  output logic                   fetch_last_good,
+  output logic [1:0]             fetch_valid,
+  output logic [1:0]             fetch_granted,
+  output logic [1:0]             fetch_skip,
+  output logic [19:0]            fetch_start,
+  output logic [1:0]             fetch_ended,
+  output logic [17:0]            fetch_last_index,
+  output logic [7:0]             fetch_last_keep,
+  output logic [1:0]             fetch_last_good,
+  output logic                   follow_multi,
   output logic                   grant_now,
   output logic [INDEX_WIDTH-1:0] grant_index,
-  output logic                   follow_ready,
-  output logic [9:0]             follow_start,
   input  logic                   frame_sent,
 
   output logic                   evt_rx_frame,
@@ -100,10 +100,15 @@ module desc_queue #(
   logic                   entry_prio    [DESC_DEPTH];
   logic [10:0]            entry_maxlen  [DESC_DEPTH];
   logic [10:0]            entry_length  [DESC_DEPTH];
+  logic [8:0]             entry_end_index [DESC_DEPTH];
+  logic [1:0]             entry_end_bytes [DESC_DEPTH];
+  logic [8:0]             entry_limit_index [DESC_DEPTH];
+  logic [1:0]             entry_limit_bytes [DESC_DEPTH];
   logic                   entry_crc_ok  [DESC_DEPTH];
   logic                   entry_mac_err [DESC_DEPTH];
 
   logic                   entry_short   [DESC_DEPTH];
+  logic                   entry_over    [DESC_DEPTH];
   logic                   entry_fault   [DESC_DEPTH];
   logic                   entry_drop    [DESC_DEPTH];
 
@@ -111,8 +116,8 @@ module desc_queue #(
   always_comb begin
     for (int i = 0; i < DESC_DEPTH; i++) begin
       entry_short[i] = entry_ended[i] && (entry_length[i] < MIN_LENGTH);
-      entry_fault[i] = !entry_crc_ok[i] || entry_mac_err[i] || (entry_length[i] > MAX_LENGTH)
-                       || (entry_length[i] > entry_maxlen[i]);
+      entry_over[i] = (entry_length[i] > MAX_LENGTH) || (entry_length[i] > entry_maxlen[i]);
+      entry_fault[i] = !entry_crc_ok[i] || entry_mac_err[i] || entry_over[i];
       entry_drop[i] = entry_short[i] || (entry_verdict[i] && !entry_accept[i]) || entry_discard[i];
     end
   end
@@ -157,26 +162,42 @@ module desc_queue #(
   // Buffer space is freed behind the reader, so a frame being sent gives
   // back its beats as they are read. Everything before the first beat the
   // reader still needs may be overwritten.
+  // The needed word only moves forward, so it is taken a cycle late, which
+  // errs on the safe side.
   logic [8:0] needed_word;
   logic [9:0] room_used;
+  logic       room_ok;
+  logic       descriptor_ok;
 
-  always_comb begin
-    if (fetch_active)
-      needed_word = fetch_word;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      needed_word <= '0;
+    else if (fetch_active)
+      needed_word <= fetch_word;
     else if (entry_valid[fetch_index] && !entry_fetched[fetch_index])
-      needed_word = entry_start[fetch_index][9:1];
+      needed_word <= entry_start[fetch_index][9:1];
     else
-      needed_word = write_beat[9:1];
-    room_used = write_beat_next - {needed_word, 1'b0};
+      needed_word <= write_beat[9:1];
   end
 
-  // The descriptor count is judged from the next state, so a frame that
-  // starts in the cycle after a one-beat frame sees that frame's descriptor.
+  assign room_used = write_beat - {needed_word, 1'b0};
+
+  // Judged from the next state, so a frame that starts in the cycle after a
+  // one-beat frame sees that frame's descriptor and space. Both outcomes of
+  // the current beat are worked out first and picked last.
+  always_comb begin
+    room_ok = write_step ? (room_used < ROOM_LIMIT) : (room_used <= ROOM_LIMIT);
+    if (frame_admit)
+      descriptor_ok = (count + (INDEX_WIDTH+1)'(1)) < ((INDEX_WIDTH+1)'(DESC_DEPTH) + (INDEX_WIDTH+1)'(retire));
+    else
+      descriptor_ok = count < ((INDEX_WIDTH+1)'(DESC_DEPTH) + (INDEX_WIDTH+1)'(retire));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       can_admit <= 1'b0;
     else
-      can_admit <= (count_next < (INDEX_WIDTH+1)'(DESC_DEPTH)) && (room_used <= ROOM_LIMIT);
+      can_admit <= descriptor_ok && room_ok;
   end
 
   // ==========================================================================
@@ -420,6 +441,16 @@ module desc_queue #(
     end
   end
 
+  // Last beat at the length limit, kept with the verdict. A limit below four
+  // bytes still sends one beat, marked bad.
+  logic [10:0] verdict_limit;
+  logic [8:0]  verdict_limit_index;
+
+  always_comb begin
+    verdict_limit = (pol_rsp_maxlen > MAX_LENGTH) ? MAX_LENGTH : pol_rsp_maxlen;
+    verdict_limit_index = (verdict_limit < 11'd4) ? 9'd0 : 9'((verdict_limit + 11'd3) >> 2) - 9'd1;
+  end
+
   // Wide fields sit behind one clock gate per entry, opened only in the
   // cycles that write that entry.
   for (genvar i = 0; i < DESC_DEPTH; i++) begin : g_entry
@@ -449,6 +480,10 @@ module desc_queue #(
     logic        prio_q;
     logic [10:0] maxlen_q;
     logic [10:0] length_q;
+    logic [8:0]  end_index_q;
+    logic [1:0]  end_bytes_q;
+    logic [8:0]  limit_index_q;
+    logic [1:0]  limit_bytes_q;
     logic        crc_ok_q;
     logic        mac_err_q;
 
@@ -461,9 +496,13 @@ module desc_queue #(
         mask_q <= pol_rsp_mask;
         prio_q <= pol_rsp_prio;
         maxlen_q <= pol_rsp_maxlen;
+        limit_index_q <= verdict_limit_index;
+        limit_bytes_q <= verdict_limit[1:0];
       end
       if (write_end) begin
         length_q <= end_length;
+        end_index_q <= end_last_index;
+        end_bytes_q <= end_last_bytes;
         crc_ok_q <= end_crc_ok;
         mac_err_q <= end_mac_error;
       end
@@ -475,6 +514,10 @@ module desc_queue #(
     assign entry_prio[i] = prio_q;
     assign entry_maxlen[i] = maxlen_q;
     assign entry_length[i] = length_q;
+    assign entry_end_index[i] = end_index_q;
+    assign entry_end_bytes[i] = end_bytes_q;
+    assign entry_limit_index[i] = limit_index_q;
+    assign entry_limit_bytes[i] = limit_bytes_q;
     assign entry_crc_ok[i] = crc_ok_q;
     assign entry_mac_err[i] = mac_err_q;
   end
@@ -483,73 +526,61 @@ module desc_queue #(
   // Reader view
   // ==========================================================================
 
-  // Registered view of the entry the reader will look at next cycle. Until
-  // the frame has ended, its last beat is the one at the length limit.
-  index_t      view_index;
-  logic [10:0] view_limit;
-  logic [10:0] view_length;
-  logic        view_ended;
-  logic        view_truncate;
-  logic [8:0]  view_last_index;
-  logic [1:0]  view_last_bytes;
-
-  always_comb begin
-    view_index = fetch_index_next;
-    view_limit = (entry_maxlen[view_index] > MAX_LENGTH) ? MAX_LENGTH : entry_maxlen[view_index];
-    view_length = entry_length[view_index];
-    view_ended = entry_ended[view_index];
-    view_truncate = !view_ended || (view_length > view_limit);
-    // A limit below four bytes still sends one beat, marked bad
-    if (view_truncate) begin
-      view_last_index = (view_limit < 11'd4) ? 9'd0 : 9'((view_limit + 11'd3) >> 2) - 9'd1;
-      view_last_bytes = view_limit[1:0];
-    end else begin
-      view_last_index = 9'((view_length + 11'd3) >> 2) - 9'd1;
-      view_last_bytes = view_length[1:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_valid <= 1'b0;
-      fetch_granted <= 1'b0;
-      fetch_skip <= 1'b0;
-      fetch_ended <= 1'b0;
-      fetch_last_good <= 1'b0;
-    end else begin
-      fetch_valid <= entry_valid[view_index] && !entry_fetched[view_index];
-      fetch_granted <= entry_granted[view_index];
-      fetch_skip <= entry_drop[view_index] || (view_ended && !entry_id[view_index]);
-      fetch_ended <= view_ended;
-      fetch_last_good <= !view_truncate && !entry_fault[view_index] && !entry_short[view_index];
-    end
-  end
-
-  // The frame after it, for a word that holds the end of one frame and the
-  // start of the next. A granted frame is at least 64 bytes long, so it has
-  // a second beat unless its limit is below five bytes.
-  index_t follow_index;
-
-  assign follow_index = (view_index == index_t'(LAST_INDEX)) ? '0 : view_index + index_t'(1);
-
+  // Registered views of the reader's entry and of the one after it, taken
+  // from the registered index so that no reader decision reaches the entry
+  // multiplexers. The reader uses the second view in the cycle after it
+  // moves on. Until a frame has ended, its last beat is the one at the
+  // length limit.
+  // A granted frame is at least 64 bytes long, so the next one has a second
+  // beat unless its limit is below five bytes
   always_ff @(posedge clk) begin
     if (!rst_n)
-      follow_ready <= 1'b0;
+      follow_multi <= 1'b0;
     else
-      follow_ready <= entry_valid[follow_index] && !entry_fetched[follow_index] && entry_granted[follow_index]
-                      && (entry_maxlen[follow_index] >= 11'd5);
+      follow_multi <= entry_limit_index[step(fetch_index)] != 9'd0;
   end
 
-  always_ff @(posedge clk) begin
-    follow_start <= entry_start[follow_index];
-    fetch_start <= entry_start[view_index];
-    fetch_last_index <= view_last_index;
-    case (view_last_bytes)
-      2'd1:    fetch_last_keep <= 4'b0001;
-      2'd2:    fetch_last_keep <= 4'b0011;
-      2'd3:    fetch_last_keep <= 4'b0111;
-      default: fetch_last_keep <= 4'b1111;
-    endcase
+  for (genvar v = 0; v < 2; v++) begin : g_view
+    index_t     view_index;
+    logic       view_ended;
+    logic       view_truncate;
+    logic [8:0] view_last_index;
+    logic [1:0] view_last_bytes;
+
+    always_comb begin
+      view_index = (v == 0) ? fetch_index : step(fetch_index);
+      view_ended = entry_ended[view_index];
+      view_truncate = !view_ended || entry_over[view_index];
+      view_last_index = view_truncate ? entry_limit_index[view_index] : entry_end_index[view_index];
+      view_last_bytes = view_truncate ? entry_limit_bytes[view_index] : entry_end_bytes[view_index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fetch_valid[v] <= 1'b0;
+        fetch_granted[v] <= 1'b0;
+        fetch_skip[v] <= 1'b0;
+        fetch_ended[v] <= 1'b0;
+        fetch_last_good[v] <= 1'b0;
+      end else begin
+        fetch_valid[v] <= entry_valid[view_index] && !entry_fetched[view_index];
+        fetch_granted[v] <= entry_granted[view_index];
+        fetch_skip[v] <= entry_drop[view_index] || (view_ended && !entry_id[view_index]);
+        fetch_ended[v] <= view_ended;
+        fetch_last_good[v] <= !view_truncate && !entry_fault[view_index] && !entry_short[view_index];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      fetch_start[10*v +: 10] <= entry_start[view_index];
+      fetch_last_index[9*v +: 9] <= view_last_index;
+      case (view_last_bytes)
+        2'd1:    fetch_last_keep[4*v +: 4] <= 4'b0001;
+        2'd2:    fetch_last_keep[4*v +: 4] <= 4'b0011;
+        2'd3:    fetch_last_keep[4*v +: 4] <= 4'b0111;
+        default: fetch_last_keep[4*v +: 4] <= 4'b1111;
+      endcase
+    end
   end
 
 endmodule

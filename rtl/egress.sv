@@ -34,32 +34,11 @@ module egress (
   localparam logic [4:0] START_LOW  = 5'd4;
 
   // ==========================================================================
-  // Frame receive
-  // ==========================================================================
-
-  logic receiving;
-  logic frame_prio;
-  logic beat_first;
-  logic beat_prio;
-
-  always_comb begin
-    beat_first = !receiving;
-    beat_prio = receiving ? frame_prio : in_prio;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      receiving <= 1'b0;
-      frame_prio <= 1'b0;
-    end else if (in_valid) begin
-      receiving <= !in_last;
-      frame_prio <= beat_prio;
-    end
-  end
-
-  // ==========================================================================
   // FIFOs
   // ==========================================================================
+
+  // The crossbar holds a frame's priority and reservation on every beat, so
+  // each beat is steered on its own.
 
   logic [8:0]   release_hp;
   logic [8:0]   release_lp;
@@ -77,8 +56,7 @@ module egress (
   ) u_fifo_high (
     .clk           (clk),
     .rst_n         (rst_n),
-    .in_valid      (in_valid && beat_prio),
-    .in_first      (beat_first),
+    .in_valid      (in_valid && in_prio),
     .in_last       (in_last),
     .in_good       (in_good),
     .in_data       (in_data),
@@ -96,8 +74,7 @@ module egress (
   ) u_fifo_low (
     .clk           (clk),
     .rst_n         (rst_n),
-    .in_valid      (in_valid && !beat_prio),
-    .in_first      (beat_first),
+    .in_valid      (in_valid && !in_prio),
     .in_last       (in_last),
     .in_good       (in_good),
     .in_data       (in_data),

@@ -10,7 +10,6 @@ module egress_fifo #(
   input  logic                  rst_n,
 
   input  logic                  in_valid,
-  input  logic                  in_first,
   input  logic                  in_last,
   input  logic                  in_good,
   input  logic [31:0]           in_data,
@@ -30,21 +29,16 @@ module egress_fifo #(
   // Frame write
   // ==========================================================================
 
-  logic [8:0]            write_pointer;
-  logic [8:0]            data_pointer;
+  // The counters are set up for the next frame at each last beat, so a
+  // first beat needs no select of its own.
   logic [8:0]            start_pointer;
+  logic [8:0]            data_pointer;
   logic [8:0]            words_used;
-  logic [8:0]            words_reserved;
   logic [10:0]           byte_count;
   logic [SLOT_WIDTH-1:0] beat_slot;
   logic                  overflow;
   logic [31:0]           lane [WORD_BEATS];
 
-  logic [SLOT_WIDTH-1:0] slot_now;
-  logic [8:0]            address_now;
-  logic [8:0]            start_now;
-  logic [8:0]            used_now;
-  logic [8:0]            reserved_now;
   logic [10:0]           bytes_now;
   logic [2:0]            beat_bytes;
   logic                  word_complete;
@@ -52,49 +46,59 @@ module egress_fifo #(
   logic                  overflow_now;
   logic                  commit;
   logic [8:0]            end_pointer;
+  logic [8:0]            next_start;
   logic [WORD_WIDTH-1:0] word_now;
 
   // Beat placement and word accounting
   always_comb begin
-    slot_now = in_first ? '0 : beat_slot;
-    start_now = in_first ? write_pointer : start_pointer;
-    address_now = in_first ? write_pointer + 9'd1 : data_pointer;
-    used_now = in_first ? 9'd1 : words_used;
-    reserved_now = in_first ? in_words : words_reserved;
-
     case (in_last ? in_keep : 4'b1111)
       4'b0001: beat_bytes = 3'd1;
       4'b0011: beat_bytes = 3'd2;
       4'b0111: beat_bytes = 3'd3;
       default: beat_bytes = 3'd4;
     endcase
-    bytes_now = (in_first ? 11'd0 : byte_count) + {8'd0, beat_bytes};
+    bytes_now = byte_count + {8'd0, beat_bytes};
 
     // A word beyond the reservation is never written, and the frame is bad
-    word_complete = (slot_now == SLOT_WIDTH'(WORD_BEATS - 1)) || in_last;
-    word_fits = used_now < reserved_now;
-    overflow_now = (in_first ? 1'b0 : overflow) || (word_complete && !word_fits);
+    word_complete = (beat_slot == SLOT_WIDTH'(WORD_BEATS - 1)) || in_last;
+    word_fits = words_used < in_words;
+    overflow_now = overflow || (word_complete && !word_fits);
     commit = in_valid && in_last && in_good && !overflow_now;
-    end_pointer = address_now + 9'(word_complete);
+    end_pointer = data_pointer + 9'(word_complete);
+    next_start = commit ? end_pointer : start_pointer;
 
     for (int k = 0; k < WORD_BEATS; k++)
-      word_now[32*k +: 32] = (SLOT_WIDTH'(k) == slot_now) ? in_data : lane[k];
+      word_now[32*k +: 32] = (SLOT_WIDTH'(k) == beat_slot) ? in_data : lane[k];
   end
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      lane[slot_now] <= in_data;
-      start_pointer <= start_now;
-      words_reserved <= reserved_now;
+      lane[beat_slot] <= in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pointer <= '0;
+      data_pointer <= 9'd1;
+      words_used <= 9'd1;
+      byte_count <= '0;
+      beat_slot <= '0;
+      overflow <= 1'b0;
+    end else if (in_valid && in_last) begin
+      start_pointer <= next_start;
+      data_pointer <= next_start + 9'd1;
+      words_used <= 9'd1;
+      byte_count <= '0;
+      beat_slot <= '0;
+      overflow <= 1'b0;
+    end else if (in_valid) begin
       byte_count <= bytes_now;
-      beat_slot <= word_complete ? '0 : slot_now + SLOT_WIDTH'(1);
+      beat_slot <= word_complete ? '0 : beat_slot + SLOT_WIDTH'(1);
       overflow <= overflow_now;
       if (word_complete && word_fits) begin
-        data_pointer <= address_now + 9'd1;
-        words_used <= used_now + 9'd1;
-      end else begin
-        data_pointer <= address_now;
-        words_used <= used_now;
+        data_pointer <= data_pointer + 9'd1;
+        words_used <= words_used + 9'd1;
       end
     end
   end
@@ -113,6 +117,10 @@ module egress_fifo #(
   logic [8:0]            committed_pointer;
   logic [8:0]            read_pointer;
   logic                  write_header;
+  logic                  release_valid;
+  logic                  release_commit;
+  logic [8:0]            release_reserved;
+  logic [8:0]            release_used;
 
   // A read goes ahead of a data word once, since words arrive no faster than
   // every other cycle; a word that has waited, or is about to be replaced,
@@ -133,11 +141,11 @@ module egress_fifo #(
 
   always_ff @(posedge clk) begin
     if (in_valid && word_complete && word_fits) begin
-      data_address <= address_now[7:0];
+      data_address <= data_pointer[7:0];
       data_word <= word_now;
     end
     if (commit) begin
-      header_address <= start_now[7:0];
+      header_address <= start_pointer[7:0];
       header_length <= bytes_now;
       header_end <= end_pointer;
     end
@@ -148,10 +156,10 @@ module egress_fifo #(
       data_pending <= 1'b0;
       data_waited <= 1'b0;
       header_pending <= 1'b0;
-      write_pointer <= '0;
       committed_pointer <= '0;
       read_pointer <= '0;
-      release_words <= '0;
+      release_valid <= 1'b0;
+      release_commit <= 1'b0;
     end else begin
       if (in_valid && word_complete && word_fits)
         data_pending <= 1'b1;
@@ -164,20 +172,32 @@ module egress_fifo #(
       else if (write_header)
         header_pending <= 1'b0;
 
-      if (commit)
-        write_pointer <= end_pointer;
       if (write_header)
         committed_pointer <= header_end;
       if (read_granted)
         read_pointer <= read_pointer + 9'd1;
 
-      // Unused reservation at commit, the whole of it at rollback
-      if (in_valid && in_last)
-        release_words <= commit ? reserved_now - (used_now + 9'(word_complete && word_fits))
-                                : reserved_now;
-      else
-        release_words <= '0;
+      release_valid <= in_valid && in_last;
+      release_commit <= commit;
     end
+  end
+
+  // Unused reservation at commit, the whole of it at rollback, a cycle
+  // after the last beat
+  always_ff @(posedge clk) begin
+    if (in_valid && in_last) begin
+      release_reserved <= in_words;
+      release_used <= words_used + 9'(word_complete && word_fits);
+    end
+  end
+
+  always_comb begin
+    if (!release_valid)
+      release_words = '0;
+    else if (release_commit)
+      release_words = release_reserved - release_used;
+    else
+      release_words = release_reserved;
   end
 
   // ==========================================================================

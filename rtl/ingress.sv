@@ -20,7 +20,7 @@ module ingress (
   output logic        frame_admit,
   output logic        frame_refuse,
   output logic [9:0]  write_beat,
-  output logic [9:0]  write_beat_next,
+  output logic        write_step,
   output logic [9:0]  written_beat,
 
   output logic        link_valid,
@@ -29,6 +29,8 @@ module ingress (
 
   output logic        end_valid,
   output logic [10:0] end_length,
+  output logic [8:0]  end_last_index,
+  output logic [1:0]  end_last_bytes,
   output logic        end_crc_ok,
   output logic        end_mac_error,
 
@@ -128,7 +130,8 @@ module ingress (
   logic        end_pending;
 
   crc32_update u_crc32_update (
-    .crc        (first_beat ? 32'hFFFFFFFF : crc),
+    .start      (!inside_frame),
+    .crc        (crc),
     .data       (beat_data),
     .byte_count (byte_count),
     .crc_next   (crc_next)
@@ -152,6 +155,8 @@ module ingress (
   always_ff @(posedge clk) begin
     if (take && beat_last) begin
       end_length <= length_full[11] ? 11'h7FF : length_full[10:0];
+      end_last_index <= position;
+      end_last_bytes <= byte_count;
       end_mac_error <= beat_user;
     end
   end
@@ -173,7 +178,7 @@ module ingress (
   logic        pending_valid;
   logic        partial_write;
 
-  assign write_beat_next = write_beat + {9'd0, store};
+  assign write_step = store;
 
   // A lone low beat is written on an idle slot so the reader can pass it
   // before the word is complete; the full word overwrites it later.
@@ -202,7 +207,7 @@ module ingress (
       low_valid <= 1'b0;
       pending_valid <= 1'b0;
     end else begin
-      write_beat <= write_beat_next;
+      write_beat <= write_beat + {9'd0, store};
 
       if (store)
         low_valid <= !write_beat[0];

@@ -209,13 +209,15 @@ module port_group #(
     logic        frame_admit;
     logic        frame_refuse;
     logic [9:0]  write_beat;
-    logic [9:0]  write_beat_next;
+    logic        write_step;
     logic [9:0]  written_beat;
     logic        link_valid;
     logic [15:0] link_id;
     logic        long_valid;
     logic        end_valid;
     logic [10:0] end_length;
+    logic [8:0]  end_last_index;
+    logic [1:0]  end_last_bytes;
     logic        end_crc_ok;
     logic        end_mac_error;
     logic        can_admit;
@@ -239,13 +241,15 @@ module port_group #(
       .frame_admit     (frame_admit),
       .frame_refuse    (frame_refuse),
       .write_beat      (write_beat),
-      .write_beat_next (write_beat_next),
+      .write_step      (write_step),
       .written_beat    (written_beat),
       .link_valid      (link_valid),
       .link_id         (link_id),
       .long_valid      (long_valid),
       .end_valid       (end_valid),
       .end_length      (end_length),
+      .end_last_index  (end_last_index),
+      .end_last_bytes  (end_last_bytes),
       .end_crc_ok      (end_crc_ok),
       .end_mac_error   (end_mac_error),
       .buffer_ce       (write_ce),
@@ -262,20 +266,18 @@ module port_group #(
     logic [INDEX_WIDTH-1:0] fetch_index;
     logic                   fetch_active;
     logic [8:0]             fetch_word;
-    logic [INDEX_WIDTH-1:0] fetch_index_next;
     logic                   fetch_pass;
-    logic        fetch_valid;
-    logic        fetch_granted;
-    logic        fetch_skip;
-    logic [9:0]  fetch_start;
-    logic        fetch_ended;
-    logic [8:0]  fetch_last_index;
-    logic [3:0]  fetch_last_keep;
-    logic        fetch_last_good;
-    logic        grant_now;
+    logic [1:0]             fetch_valid;
+    logic [1:0]             fetch_granted;
+    logic [1:0]             fetch_skip;
+    logic [19:0]            fetch_start;
+    logic [1:0]             fetch_ended;
+    logic [17:0]            fetch_last_index;
+    logic [7:0]             fetch_last_keep;
+    logic [1:0]             fetch_last_good;
+    logic                   follow_multi;
+    logic                   grant_now;
     logic [INDEX_WIDTH-1:0] grant_index;
-    logic        follow_ready;
-    logic [9:0]  follow_start;
     logic        frame_sent;
 
     desc_queue #(
@@ -287,12 +289,14 @@ module port_group #(
       .frame_admit      (frame_admit),
       .frame_refuse     (frame_refuse),
       .write_beat       (write_beat),
-      .write_beat_next  (write_beat_next),
+      .write_step       (write_step),
       .link_valid       (link_valid),
       .link_id          (link_id),
       .long_valid       (long_valid),
       .end_valid        (end_valid),
       .end_length       (end_length),
+      .end_last_index   (end_last_index),
+      .end_last_bytes   (end_last_bytes),
       .end_crc_ok       (end_crc_ok),
       .end_mac_error    (end_mac_error),
       .can_admit        (can_admit),
@@ -312,7 +316,6 @@ module port_group #(
       .fetch_index      (fetch_index),
       .fetch_active     (fetch_active),
       .fetch_word       (fetch_word),
-      .fetch_index_next (fetch_index_next),
       .fetch_pass       (fetch_pass),
       .fetch_valid      (fetch_valid),
       .fetch_granted    (fetch_granted),
@@ -322,10 +325,9 @@ module port_group #(
       .fetch_last_index (fetch_last_index),
       .fetch_last_keep  (fetch_last_keep),
       .fetch_last_good  (fetch_last_good),
+      .follow_multi     (follow_multi),
       .grant_now        (grant_now),
       .grant_index      (grant_index),
-      .follow_ready     (follow_ready),
-      .follow_start     (follow_start),
       .frame_sent       (frame_sent),
       .evt_rx_frame     (lane_rx_frame[lane]),
       .evt_drop_full    (lane_drop_full[lane]),
@@ -353,7 +355,6 @@ module port_group #(
       .fetch_index      (fetch_index),
       .fetch_active     (fetch_active),
       .fetch_word       (fetch_word),
-      .fetch_index_next (fetch_index_next),
       .fetch_pass       (fetch_pass),
       .fetch_valid      (fetch_valid),
       .fetch_granted    (fetch_granted),
@@ -363,10 +364,9 @@ module port_group #(
       .fetch_last_index (fetch_last_index),
       .fetch_last_keep  (fetch_last_keep),
       .fetch_last_good  (fetch_last_good),
+      .follow_multi     (follow_multi),
       .grant_now        (grant_now),
       .grant_index      (grant_index),
-      .follow_ready     (follow_ready),
-      .follow_start     (follow_start),
       .frame_sent       (frame_sent),
       .buffer_ce        (read_ce),
       .buffer_addr      (read_addr),
