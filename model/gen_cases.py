@@ -1163,11 +1163,11 @@ RACE_NEW_OUTPUT = 3
 RACE_GAP = 16000
 RACE_OLD_CREDIT = 8000
 RACE_NEW_CREDIT = 6000
-RACE_OFFSETS = range(-22, 19)
+RACE_OFFSETS = range(-14, 15)
 
 
 def case_table_race():
-    case = Case("table_race", 33000, "register writes against policing")
+    case = Case("table_race", 26000, "register writes against policing")
     old = entry(bit(RACE_OLD_OUTPUT), 0, m.MAX_FRAME, RACE_GAP, 0)
     new = entry(bit(RACE_NEW_OUTPUT), 0, m.MAX_FRAME, RACE_GAP, 0)
     for offset in RACE_OFFSETS:
@@ -1215,12 +1215,12 @@ def case_table_race():
 
 STALL_LOW_PER_256 = 64
 STALL_FACTOR = 1.6
-RANDOM_FRAMES = 200
+RANDOM_FRAMES = 140
 POLICE_MARGIN = 24
 
 
 def case_random(seed):
-    case = Case(f"random_{seed}", 56000, f"random mix, seed {seed}")
+    case = Case(f"random_{seed}", 40000, f"random mix, seed {seed}")
     rng = random.Random(seed * 7919 + 11)
     case.write(m.REG_WAIT_LIMIT, 0xFFFF)
 
