@@ -869,7 +869,7 @@ def case_priority():
 # ----------------------------------------------------------------------------
 
 def case_full():
-    case = Case("full", 25000, "output FIFO full and the bounded wait")
+    case = Case("full", 30000, "output FIFO full and the bounded wait")
 
     # over-length frame into a nearly full high-priority FIFO
     case.table_write(0x0F1, entry(bit(10), 1, 200))
@@ -961,6 +961,29 @@ def case_full():
     case.wait_idle()
     case.check_delivered(batch)
     case.check_counters([0, 1, 10, 11])
+    case.note(5)
+
+    # descriptors run out behind a full output: eight held, the rest refused
+    case.write(m.REG_WAIT_LIMIT, 0xFFFF)
+    case.table_write(0x0B0, entry(bit(9), 1, m.MAX_FRAME))
+    case.table_write(0x0B1, entry(bit(9), 1, 512))
+    case.table_write(0x0B2, entry(bit(9), 1, 200))
+    filled = m.reservation_words(m.MAX_FRAME, 1) + m.reservation_words(512, 1)
+    assert filled == m.FIFO_WORDS
+    held_bytes = m.DESC_DEPTH * 64
+    assert m.BUFFER_BYTES - held_bytes >= m.MAX_FRAME - 64 and m.admitted(0, m.DESC_DEPTH - 1, True)
+    case.tready([9], TREADY_LOW)
+    case.op(OP_LOG_CLEAR)
+    fill = [case.frame(2, 0, m.MAX_FRAME, 0x0B0), case.frame(3, 400, 512, 0x0B1)]
+    held = [case.frame(4, 600, 64, 0x0B2) for _ in range(m.DESC_DEPTH)]
+    refused = [case.frame(4, 600, 64, 0x0B2, outcome=m.OUTCOME_FULL, out_mask=0) for _ in range(2)]
+    batch = case.send()
+    case.wait_mark(1400)
+    case.tready([9], TREADY_HIGH)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.expect_order(9, fill + held)
+    case.check_counters([2, 3, 4, 9])
     return case
 
 
