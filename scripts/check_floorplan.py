@@ -29,6 +29,8 @@ TOP_SUPPLY_LAYER = {"port_group": "M6", "switch_core": "M9"}
 CHAIN_COUNT = {"port_group": {"clk": 2},
                "switch_core": {"clk": 2, "axil_clk": 1}}
 PARTITIONS = ["u_port_group0", "u_port_group1", "u_port_group2", "u_port_group3"]
+# Repair uses clock inverters as data buffers too
+BUFFER_CELLS = r"(BUF|INV|HB|CKINV)"
 TOP_FACING = ("pol_", "arb_", "xbar_", "egr_", "evt_", "cfg_", "rst_n",
               "frame_rst_n", "scan_", "clk")
 
@@ -361,7 +363,7 @@ def check_scan(report, design, macros, level, settings):
             master = design.components[source[0]][0]
             if master.startswith("ICG"):
                 net = pin_net.get((source[0], "CLK"))
-            elif re.match(r"(BUF|INV|HB)", master):
+            elif re.match(BUFFER_CELLS, master):
                 net = pin_net.get((source[0], "A"))
             else:
                 return None
@@ -392,8 +394,8 @@ def check_scan(report, design, macros, level, settings):
                         found.append((component, pin, inverted))
                 elif pin == "SI" and component in flops:
                     found.append((component, pin, inverted))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", design.components[component][0]):
-                    step = 1 if design.components[component][0].startswith("INV") else 0
+                elif pin == "A" and re.match(BUFFER_CELLS, design.components[component][0]):
+                    step = 1 if re.match(r"(CK)?INV", design.components[component][0]) else 0
                     frontier.append((pin_net.get((component, "Y")), inverted ^ step))
         return found
 
