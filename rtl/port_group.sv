@@ -278,7 +278,7 @@ module port_group #(
     logic                   follow_multi;
     logic                   grant_now;
     logic [INDEX_WIDTH-1:0] grant_index;
-    logic        frame_sent;
+    logic                   frame_sent;
 
     desc_queue #(
       .DESC_DEPTH (DESC_DEPTH)
