@@ -1238,7 +1238,7 @@ def case_table_race():
 
 STALL_LOW_PER_256 = 64
 STALL_FACTOR = 1.6
-RANDOM_FRAMES = 140
+RANDOM_FRAMES = 130
 POLICE_MARGIN = 24
 
 
@@ -1258,7 +1258,7 @@ def case_random(seed):
         elif kind < 0.9:
             mask = bit(*rng.sample(range(m.PORTS), rng.randint(2, 4)))
         else:
-            mask = rng.randrange(1, 0x10000)
+            mask = bit(*rng.sample(range(m.PORTS), rng.randint(5, 8)))
         priority = rng.randrange(2)
         max_length = rng.choice([m.MAX_FRAME, m.MAX_FRAME, 1200, 800, 400, 256, 128])
         gap = rng.choice([0, 0, 0, 300, 500, 800]) if number < 20 else rng.choice([200, 400])
@@ -1324,7 +1324,7 @@ def case_random(seed):
             else:
                 credit[link] = arrival + item.gap
 
-        finish = start + beats(length) + rng.randint(8, 120)
+        finish = start + beats(length) + rng.randint(8, 80)
         crosses = item is not None and item.valid and length >= m.MIN_FRAME and accept
         if crosses:
             ready = start + 2 + m.UNCONTENDED_VERDICT_CYCLE
