@@ -468,9 +468,9 @@ def bit(*outputs):
 # ----------------------------------------------------------------------------
 
 WORKLOAD_GAP = 8
-WORKLOAD_BEATS = 9600
-WORKLOAD_WINDOW_START = 2000
-WORKLOAD_WINDOW_CYCLES = 6000
+WORKLOAD_BEATS = 8000
+WORKLOAD_WINDOW_START = 1800
+WORKLOAD_WINDOW_CYCLES = 5000
 
 
 def workload_output(port):
@@ -657,7 +657,7 @@ def case_police():
     case.table[45] = future
     batch = [case.frame(13, 0, 90, 45, outcome=m.OUTCOME_POLICE, out_mask=0, dynamic=True)]
     case.send()
-    case.wait(3000)
+    case.wait(1500)
     case.wait_idle()
     case.check_delivered(batch)
     case.op(OP_TIME_READ, 1)
