@@ -156,8 +156,11 @@ A frame longer than 1,518 bytes is stored only up to that length.
 At its first beat a frame is admitted when the port's bit in RX_ENABLE is set,
 the port has a free frame descriptor, and its 2 KB input buffer has room for a
 frame of 1,518 bytes. Otherwise the whole frame is discarded. Each port has
-DESC_DEPTH descriptors (8). A descriptor and the frame's buffer space are
-freed once the frame has been sent or dropped.
+DESC_DEPTH descriptors (4). Buffer space is freed word by word as the frame
+is read out or skipped, and the descriptor once the frame has been sent or
+dropped. Freeing the space only when the whole frame has gone would leave room
+for less than one frame of backlog behind the 1,518-byte admission rule, and
+the sustained workload would then lose whole frames at admission.
 
 2.3 Policing
 ------------

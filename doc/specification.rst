@@ -45,9 +45,13 @@ shared       clock_gate        Wrapper of the kit's ICGx1 clock gate
 shared       reset_sync        Two-stage reset synchronizer
 ===========  ================  ===================================================
 
-``DESC_DEPTH`` is a parameter of ``port_group`` (default 8, accepted range 4 to
-16). It is set once from the first synthesis to bring ``port_group`` nearest
-22,000 cells, and is never overridden at instantiation.
+``DESC_DEPTH`` is a parameter of ``port_group`` (accepted range 4 to 16). It is
+set from the first synthesis to the value that brings ``port_group`` nearest
+22,000 cells, and is never overridden at instantiation. The first synthesis at
+SS gave 37,797 cells at 4 and 42,337 at 8 (the run records give the table), so
+``DESC_DEPTH`` is 4. The partition is well above the plan's estimate at every
+value, because the boundary registers, the flat CRC-32 of four lanes and the
+transmit queues do not scale with the descriptors.
 
 2. Partition interface
 ======================

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module port_group #(
-  parameter int DESC_DEPTH = 8
+  parameter int DESC_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -40,11 +40,23 @@ model = ["sim/models/fakeram_256x128.v"]
 name  = "port_group"
 
 # ----------------------------------------------------------------------------
-# Scan port budgets
+# Port budgets in mode shift, and of the scan ports
 # ----------------------------------------------------------------------------
+# Mode shift keeps the functional budgets, which its 10 ns clock meets easily.
+[[timing.port]]
+name      = "mac_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.050]
+output_ns = [0.0, 1.050]
+
 [[timing.port]]
 name      = "scan_*"
-modes     = ["shift"]
 input_ns  = [0.0, 0.390]
 output_ns = [0.0, 0.390]
 
