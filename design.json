@@ -76,7 +76,8 @@
   "model": "model/swc_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "port_group"
   ],
   "platform": "asap7",
   "flow": {

@@ -963,7 +963,7 @@ def case_full():
     case.check_counters([0, 1, 10, 11])
     case.note(5)
 
-    # descriptors run out behind a full output: eight held, the rest refused
+    # descriptors run out behind a full output: all held, the rest refused
     case.write(m.REG_WAIT_LIMIT, 0xFFFF)
     case.table_write(0x0B0, entry(bit(9), 1, m.MAX_FRAME))
     case.table_write(0x0B1, entry(bit(9), 1, 512))

@@ -245,7 +245,7 @@ def test_strobe_merge():
 
 def test_admission():
     assert m.admitted(0, 0, True)
-    assert m.admitted(m.BUFFER_BYTES - m.MAX_FRAME, 7, True)
+    assert m.admitted(m.BUFFER_BYTES - m.MAX_FRAME, m.DESC_DEPTH - 1, True)
     assert not m.admitted(m.BUFFER_BYTES - m.MAX_FRAME + 1, 0, True)
     assert not m.admitted(0, m.DESC_DEPTH, True)
     assert not m.admitted(0, 0, False)
