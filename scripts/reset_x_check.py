@@ -11,6 +11,8 @@ import sys
 import time
 from pathlib import Path
 
+from scan_shift_check import Miss, write_cell_models
+
 DESIGNS = {"switch_core": "design.json", "port_group": "designs/port_group.json"}
 MODELS = ["sim/models/ICGx1_ASAP7_75t_R.v", "sim/models/fakeram_256x64.v",
           "sim/models/fakeram_256x128.v"]
@@ -22,6 +24,8 @@ def main():
     parser.add_argument("--work", help="folder for the run, by default build/reset_x/LEVEL")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the design file FILE")
+    parser.add_argument("--netlist", action="append", default=[],
+                        help="gate netlist to simulate in place of the RTL, once a level")
     parser.add_argument("--simulator", default="tools/simulate.sh")
     arguments = parser.parse_args()
 
@@ -44,6 +48,9 @@ def main():
             print(f"reset_x_check: MISS cannot replace {original} by {copy}")
             return 1
         files = [Path(copy).resolve() if path.resolve() == target else path for path in files]
+    if arguments.netlist:
+        files = [Path(netlist).resolve() for netlist in arguments.netlist]
+        files = write_cell_models(work / "cells") + files
     files = [root / model for model in MODELS] + files
     files.append(root / "tests" / "reset_x" / f"{arguments.level}_reset_x_tb.sv")
     for path in files:
@@ -79,4 +86,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Miss as miss:
+        print(f"reset_x_check: MISS {miss}")
+        sys.exit(1)

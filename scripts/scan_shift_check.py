@@ -212,6 +212,7 @@ def main():
                 raise Miss(f"chain {chain['index']}: {flop} is not a flop of {netlist}")
         listed.update(chain["flops"])
         judged.append({"index": chain["index"], "length": chain["length"], "tail": chain["tail"],
+                       "names": chain["flops"],
                        "flops": [f"dut.\\{flop} .QN" for flop in chain["flops"]]})
 
     if arguments.level == "switch_core":
@@ -239,6 +240,7 @@ def main():
                 if index in chains:
                     raise Miss(f"chain {index} is listed at the top and in {instance}")
                 judged.append({"index": index, "length": chain["length"], "tail": chain["tail"],
+                               "names": [f"{instance}/{flop}" for flop in chain["flops"]],
                                "flops": [f"dut.{instance}.\\{flop} .QN" for flop in chain["flops"]]})
 
     missing = flop_census - listed
@@ -316,18 +318,22 @@ def main():
         first_data = next((cycle for cycle in range(cycles + 1)
                            if outputs[cycle][index] in "01"), None)
         flop_faults = 0
+        first_fault = None
         for position in range(length):
             expected = str(bits[cycles - 1 - position] ^ ((position + 1) % 2))
             seen = flops[chain["first_probe"] + position]
             if seen != expected:
                 flop_faults += 1
-                if flop_faults <= 3:
-                    faults.append(f"flop {position} ({chain['flops'][position]}) holds {seen}, "
-                                  f"expected {expected}")
+                if first_fault is None:
+                    first_fault = (position, seen, expected)
+        if first_fault:
+            position, seen, expected = first_fault
+            faults.insert(0, f"{flop_faults} flops hold a wrong value, the first at place {position} "
+                             f"({chain['names'][position]}: {seen}, expected {expected})")
         status = "pass" if not faults else "MISS"
         print(f"{index:>5}  {length:>7}  {str(first_data):>10}  {'inv' if inverted else 'true':>5}  "
               f"{length - flop_faults:>7}  {status}")
-        for fault in faults[:6]:
+        for fault in faults[:4]:
             print(f"       {fault}")
         if faults:
             misses += 1
