@@ -195,9 +195,14 @@ def main():
         raise Miss("no clock port found")
 
     access_dbu = int(round(arguments.access_um * block.getDbUnitsPerMicron()))
-    nets, leaf_count = trunk_nets(block, clock_ports, set(arguments.partition))
-    if not nets:
-        raise Miss("no trunk nets: the clock ports reach no buffer level")
+    nets = []
+    leaf_count = 0
+    for port in clock_ports:
+        port_nets, port_leaves = trunk_nets(block, [port], set(arguments.partition))
+        if not port_nets:
+            raise Miss(f"clock port {port} reaches no buffer level, so it has no trunk")
+        nets += [net for net in port_nets if net not in nets]
+        leaf_count += port_leaves
 
     totals = defaultdict(int)
     access_total = 0
