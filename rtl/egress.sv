@@ -288,10 +288,15 @@ module egress (
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (load)
       tx_data <= queue_data[queue_read];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tx_keep <= 4'h0;
+    else if (load)
       tx_keep <= queue_keep[queue_read];
-    end
   end
 
   always_ff @(posedge clk) begin
