@@ -25,11 +25,17 @@ endef
 # ----------------------------------------------------------------------------
 # Layout and timing (laypnr)
 # ----------------------------------------------------------------------------
-define layout_stage
+# $(call layout_run,SCRIPT,LOG,FURTHER SETTINGS)
+define layout_run
 	env LAYOUT_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_LAYOUT) \
-	  laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(BUILD_DIR)/$(1).log \
-	  flow/$(LEVEL)/$(1).tcl > /dev/null || { tail -20 $(BUILD_DIR)/$(1).log; exit 1; }
+	    PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) $(3) \
+	  laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(2) \
+	  $(1) > /dev/null || { tail -20 $(2); exit 1; }
 endef
+
+layout_stage = $(call layout_run,flow/$(LEVEL)/$(1).tcl,$(BUILD_DIR)/$(1).log)
+layout_view  = $(call layout_run,flow/$(LEVEL)/views.tcl,$(BUILD_DIR)/views_$(1).log,CORNER=$(1))
+layout_mode  = $(call layout_run,flow/check_mode.tcl,$(BUILD_DIR)/mode_$(3)_$(1).log,SDC=$(2) CHECK_STAGE=$(3))
 
 define layout_netlist
 	env NETLIST_DB=$(1) NETLIST_OUT=$@ \
@@ -38,7 +44,7 @@ endef
 
 define synthesis_timing
 	env TIMING_TOP=$(LEVEL) TIMING_NETLIST=$(1) TIMING_SDC=$(SDC_FUNC) TIMING_REPORT=$@ \
-	    TIMING_EXTRA_LIBERTY="$(EXTRA_LIBERTY)" \
+	    TIMING_EXTRA_LIBERTY="$(EXTRA_LIBERTY)" TIMING_BLACKBOXES="$(BLACKBOXES)" \
 	  laypnr -no_init -no_splash -exit -log $(@:.txt=.log) scripts/synth_timing.tcl > /dev/null
 endef
 
