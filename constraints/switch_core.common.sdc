@@ -56,6 +56,12 @@ set_output_delay {*}$axil_outside -min   0 [get_ports {scan_out[10]}]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
+# Each reset enters the D pin of a synchronizer's first stage. The input
+# delay gives the timer a launch on the synchronizer's clock, so that the
+# first stage is a timed endpoint, and the bound below takes its place.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
+set_input_delay {*}$axil_outside 0 [get_ports axil_rst_n]
+
 # rst_n is asserted asynchronously into a two-stage synchronizer on
 # core_clk, so its path to the first stage is bounded by one core period.
 set_max_delay -ignore_clock_latency 970 -from [get_ports rst_n]
