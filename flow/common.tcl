@@ -38,7 +38,7 @@ proc read_kit_lefs {} {
 
 # One corner a session, SS unless a view of another corner is written
 set corner [setting CORNER slow]
-set corner_libs [dict get {slow SS fast FF} $corner]
+set corner_libs [dict get {slow SS fast FF typical TT} $corner]
 
 proc read_kit_liberty {} {
   foreach vt {RVT LVT SLVT} {
@@ -53,10 +53,23 @@ proc read_kit_liberty {} {
   }
 }
 
+# The timer only warns where an SDC command matches nothing, and such a
+# line then constrains nothing. The read is logged and any of those
+# warnings stops the stage.
 proc read_constraints {} {
   set ::grade_role $::corner
-  read_sdc [require_file $::sdc_file]
-  source [require_file $::grade_file]
+  set report_dir [file join $::build_dir reports]
+  file mkdir $report_dir
+  set log [file join $report_dir constraints_[file rootname [file tail $::sdc_file]].log]
+  tee -file $log [list read_sdc [require_file $::sdc_file]]
+  tee -append -file $log [list source [require_file $::grade_file]]
+  set handle [open $log]
+  set misses [regexp -all -inline -line \
+    {^\[WARNING STA-\d+\].*(?:not found|does nothing|matches nothing|no match).*$} [read $handle]]
+  close $handle
+  if {[llength $misses] > 0} {
+    error "[llength $misses] SDC objects in $::sdc_file match nothing:\n[join $misses \n]"
+  }
   source [file join $::platform_dir setRC.tcl]
   set_dont_use $::dont_use_cells
 }
@@ -103,6 +116,7 @@ proc report_stage {stage {parasitics placement}} {
     -max_fanout -violators                           >> $report
   check_setup -verbose -unconstrained_endpoints -multiple_clock \
     -no_clock -loops -generated_clocks               >> $report
+  require_constrained
   set summary [area_summary]
   set handle [open $report a]
   puts $handle $summary
@@ -140,6 +154,131 @@ proc area_summary {} {
     [format "cells          %10d" $count] \
     [format "SLVT share     %10.1f %%" [expr {100.0 * [dict get $vt_count SL] / max($count, 1)}]] \
     [format "LVT share      %10.1f %%" [expr {100.0 * [dict get $vt_count L] / max($count, 1)}]]] "\n"]
+}
+
+# ----------------------------------------------------------------------------
+# Flow checks
+# ----------------------------------------------------------------------------
+
+# Endpoints without a required time and registers without a clock. Scan
+# inputs that nothing drives yet are left out ahead of the stitching.
+proc require_constrained {} {
+  set log [file join $::build_dir reports check_setup_[file rootname [file tail $::sdc_file]].log]
+  tee -file $log [list check_setup -verbose -unconstrained_endpoints -no_clock]
+  set handle [open $log]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  set kind ""
+  set free {}
+  set unstitched 0
+  set listed 0
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) (\d+) (unconstrained endpoint|unclocked register/latch pin)} $line -> count kind]} {
+      incr listed $count
+      continue
+    }
+    if {$kind eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
+      set kind ""
+      continue
+    }
+    if {[regexp {/(SE|SI)$} $name]} {
+      set iterm [[ord::get_db_block] findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        incr unstitched
+        continue
+      }
+    }
+    lappend free "$kind $name"
+  }
+  if {[llength $free] + $unstitched != $listed} {
+    error "check_setup listed [expr {[llength $free] + $unstitched}] of $listed pins it counted, see $log"
+  }
+  if {[llength $free] > 0} {
+    error "constraints of $::sdc_file leave [llength $free] pins free:\n[join [lrange $free 0 19] \n]"
+  }
+  puts "constraints: every endpoint constrained under [file tail $::sdc_file], $unstitched scan pins not yet stitched"
+}
+
+# Every macro fixed, inside the core, on the manufacturing grid and, in x, on
+# the site grid, and clear of other macros and of placement blockages.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set tech  [[ord::get_db] getTech]
+  set grid  [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set site  [expr {int(round(0.054 * [$block getDbUnitsPerMicron]))}]
+  set problems {}
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend problems "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name reaches outside the core"
+    }
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$x % $grid || $y % $grid || ($x - [$core xMin]) % $site} {
+      lappend problems [format "%s at %.3f %.3f um is off the grid" $name [microns $x] [microns $y]]
+    }
+    foreach other $macros {
+      if {$other ne $inst && [$other getName] > $name && [boxes_overlap $box [$other getBBox]]} {
+        lappend problems "$name overlaps [$other getName]"
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      if {[boxes_overlap $box [$blockage getBBox]]} {
+        lappend problems "$name overlaps a placement blockage"
+      }
+    }
+  }
+  if {[llength $problems] > 0} {
+    error "illegal macros:\n[join $problems \n]"
+  }
+  puts "macros: [llength $macros] fixed on the grid inside the core, none overlapping"
+}
+
+proc boxes_overlap {a b} {
+  return [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])
+             && min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
+}
+
+# Every supply pin on VDD or VSS, as global_connect has left them. With grid
+# on, the grid must also reach every placed instance, which holds only once
+# the cells sit on rows.
+proc check_supplies {{grid off}} {
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        lappend missing "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "[llength $missing] supply pins off VDD and VSS: [lrange $missing 0 9]"
+  }
+  if {$grid eq "on"} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
+  }
+  puts "supplies: every supply pin on VDD or VSS[expr {$grid eq "on" ? ", grid connected" : ""}]"
 }
 
 # ----------------------------------------------------------------------------
@@ -234,6 +373,7 @@ proc swap_scan_flops {} {
   set db     [ord::get_db]
   set swapped 0
   set inverted 0
+  set in_regions 0
   set refused {}
 
   foreach inst [$block getInsts] {
@@ -254,9 +394,16 @@ proc swap_scan_flops {} {
     set d_net  [[$inst findITerm D] getNet]
     set ck_net [[$inst findITerm CLK] getNet]
     set q_net  [[$inst findITerm $q_pin] getNet]
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
 
+    # The new flop takes the old one's placement region, which the
+    # floorplan may have given it.
     set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+    if {$region ne "NULL"} {
+      $region addInst $scan
+      incr in_regions
+    }
     [$scan findITerm CLK] connect $ck_net
     if {$q_net ne "NULL"} {
       [$scan findITerm QN] connect $q_net
@@ -278,7 +425,7 @@ proc swap_scan_flops {} {
     error "no scan equivalent for [llength $refused] flops: [lrange $refused 0 9]"
   }
   global_connect
-  puts "scan swap: $swapped flops, $inverted of them with an inverter on D"
+  puts "scan swap: $swapped flops, $inverted of them with an inverter on D, $in_regions in placement regions"
   return $swapped
 }
 

@@ -27,8 +27,18 @@ foreach view [split [expr {[info exists ::env(TIMING_EXTRA_LIBERTY)] ? $::env(TI
 read_verilog $netlist
 link_design $top
 
+# An SDC command that matches nothing is only a warning to the timer, so
+# the read is logged and such a warning stops the run.
 set grade_role slow
-read_sdc $sdc_file
+set sdc_log [file rootname $report]_sdc.log
+tee -file $sdc_log [list read_sdc $sdc_file]
+set handle [open $sdc_log]
+set misses [regexp -all -inline -line \
+  {^\[WARNING STA-\d+\].*(?:not found|does nothing|matches nothing|no match).*$} [read $handle]]
+close $handle
+if {[llength $misses] > 0} {
+  error "[llength $misses] SDC objects in $sdc_file match nothing:\n[join $misses \n]"
+}
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -44,3 +54,27 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1 >> $rep
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 check_setup -verbose >> $report
+
+# Unconstrained endpoints and unclocked registers. A black box without a
+# timing view has no arcs, so the paths around it cannot be judged yet.
+set unviewed {}
+foreach box [split [expr {[info exists ::env(TIMING_BLACKBOXES)] ? $::env(TIMING_BLACKBOXES) : ""}]] {
+  if {$box ne "" && [llength [get_lib_cells -quiet */$box]] == 0} {
+    lappend unviewed $box
+  }
+}
+if {[llength $unviewed] > 0} {
+  set handle [open $report a]
+  puts $handle "Unconstrained endpoints not judged: no timing view of $unviewed"
+  close $handle
+  puts "note: unconstrained endpoints not judged, no timing view of $unviewed"
+} else {
+  set setup_log [file rootname $report]_setup.log
+  tee -file $setup_log [list check_setup -verbose -unconstrained_endpoints -no_clock]
+  set handle [open $setup_log]
+  set setup_text [read $handle]
+  close $handle
+  if {[regexp -line {^Warning: There (?:is|are) \d+ (?:unconstrained endpoints?|unclocked register/latch pins?)\.$} $setup_text]} {
+    error "constraints of $sdc_file leave endpoints free:\n$setup_text"
+  }
+}

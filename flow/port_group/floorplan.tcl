@@ -169,5 +169,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 run_hook FLOORPLAN_HOOK
+check_macros
+check_supplies on
 puts [area_summary]
 save_stage floorplan

@@ -8,4 +8,5 @@ load_stage floorplan
 swap_scan_flops
 
 run_hook SCAN_SWAP_HOOK
+check_supplies
 save_stage scan_swap

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl   Port partition abstract and slow-corner timing view
+# views.tcl   Port partition abstract and one corner's timing view
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -24,11 +24,13 @@ foreach source_file [glob [file join $repo_dir constraints *.sdc]] {
 file link -symbolic [file join $copy_dir grade] [file join $repo_dir grade]
 set sdc_file [file join $copy_dir constraints [file tail $sdc_file]]
 
-# One corner per session (CORNER slow or fast), so that no other corner's
-# delays reach the view
+# One corner per session (CORNER slow, fast or typical), so that no other
+# corner's delays reach the view. The abstract comes with the slow view.
 load_stage place_detail
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $design.lef]
+}
 set suffix [string tolower $corner_libs]
 write_timing_model -library_name ${design}_$suffix [file join $view_dir ${design}_$suffix.lib]

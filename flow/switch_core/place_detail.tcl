@@ -13,9 +13,11 @@ repair_design
 # Pin swaps and restructuring are left out, so that the netlist keeps the
 # synthesized logic for the equivalence check.
 repair_timing -setup -skip_pin_swap
+global_connect
 run_hook DETAIL_PLACE_HOOK
 detailed_placement
 check_placement -verbose
+check_supplies on
 
 report_stage place_detail
 save_stage place_detail

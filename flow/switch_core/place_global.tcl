@@ -8,6 +8,7 @@ load_stage scan_swap
 
 run_hook GLOBAL_PLACE_HOOK
 global_placement -timing_driven -density $place_density
+check_macros
 
 report_stage place_global
 save_stage place_global

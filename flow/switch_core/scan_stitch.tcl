@@ -26,4 +26,5 @@ connect_scan_enable $scan_enable
 buffer_tree $scan_enable $scan_tree_fanout BUFx4_ASAP7_75t_R
 
 run_hook SCAN_STITCH_HOOK
+check_supplies
 save_stage scan_stitch
