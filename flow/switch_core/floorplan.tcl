@@ -59,6 +59,10 @@ foreach name $partitions {
   incr index
 }
 
+# The crossbar slices and arbiters are placed by timing alone. A region that
+# held only their registers pulled them away from the arbiter's loop logic at
+# the centre and lengthened the loop.
+
 # The top's cells belong in the strip, so rows below it are removed.
 foreach row [[ord::get_db_block] getRows] {
   if {[microns [[$row getBBox] yMin]] < $strip_bottom} {
@@ -112,47 +116,6 @@ foreach name $banks orientation {R0 MY R0 MY} {
   }
   create_blockage -region [list $x1 [microns [$box yMin]] $x2 [microns [$box yMax]]] -soft
 }
-
-# ----------------------------------------------------------------------------
-# Crossbar slices and arbiters
-# ----------------------------------------------------------------------------
-
-# Output j's crossbar registers and arbiter state belong above partition
-# j / 4, which that output feeds. Inclusive regions keep them there and let
-# the rest of the strip's logic go anywhere.
-proc output_of {name} {
-  set index {\\?\[(\d+)\\?\]}
-  if {[regexp "^u_(crossbar\\.g_output|output_arbiter\\.g_pick)$index" $name -> unit output]} {
-    return $output
-  }
-  if {[regexp "^u_output_arbiter\\.(free_hp|free_lp|current)$index" $name -> field output]} {
-    return $output
-  }
-  if {[regexp "^u_crossbar\\.out_(data|keep|words|valid|last|good|prio)$index" $name -> field bit]} {
-    return [expr {$bit / [dict get {data 32 keep 4 words 9 valid 1 last 1 good 1 prio 1} $field]}]
-  }
-  return -1
-}
-
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set regions {}
-foreach name $partitions {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  set region [odb::dbRegion_create [ord::get_db_block] slice_$name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] [expr {int($strip_bottom * $dbu)}] \
-    [$box xMax] [expr {int(($die_height - $core_margin) * $dbu)}]
-  lappend regions $region
-}
-set slice_count {0 0 0 0}
-foreach inst [[ord::get_db_block] getInsts] {
-  set output [output_of [$inst getName]]
-  if {$output >= 0} {
-    [lindex $regions [expr {$output / 4}]] addInst $inst
-    lset slice_count [expr {$output / 4}] [expr {[lindex $slice_count [expr {$output / 4}]] + 1}]
-  }
-}
-puts "slices: $slice_count cells above partitions 0 to 3"
 
 # ----------------------------------------------------------------------------
 # MAC pins on the south edge
@@ -217,5 +180,7 @@ source [file join [file dirname [info script]] pdn.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 run_hook FLOORPLAN_HOOK
+check_macros
+check_supplies on
 puts [area_summary]
 save_stage floorplan
