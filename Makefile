@@ -8,7 +8,8 @@ SHELL        := /bin/bash
 .SUFFIXES:
 
 LEVEL        ?= port_group
-BUILD_DIR    ?= build/$(LEVEL)
+BUILD_ROOT   ?= build
+BUILD_DIR    ?= $(BUILD_ROOT)/$(LEVEL)
 PROJECT_ROOT := $(CURDIR)
 export PROJECT_ROOT
 
@@ -35,6 +36,11 @@ CONSTRAINTS      := $(sort $(wildcard constraints/$(LEVEL).*.sdc)) grade/long_li
 SYNTH_SDC        := $(SDC_FUNC) constraints/$(LEVEL).common.sdc grade/long_life.tcl
 SYNTH_PARAMETERS ?=
 EXTRA_LIBERTY    ?=
+
+# The partition's abstract and timing views, which the top's layout reads
+PARTITION_VIEWS  := $(CURDIR)/$(BUILD_ROOT)/port_group/views
+PARTITION_LEF    := $(PARTITION_VIEWS)/port_group.lef
+PARTITION_SLOW   := $(PARTITION_VIEWS)/port_group_ss.lib
 
 include tools/tools.mk
 
@@ -82,7 +88,7 @@ LAYOUT_INPUTS := flow/common.tcl flow/$(LEVEL)/setup.tcl $(CONSTRAINTS) views/ma
 
 # $(call layout_rules,STAGE,PREVIOUS OUTPUT,FURTHER INPUTS)
 define layout_rules
-$(BUILD_DIR)/$(1).stamp: $(BUILD_DIR)/$(2) FORCE
+$(BUILD_DIR)/$(1).stamp: $(BUILD_DIR)/$(2) $(3) FORCE
 	$$(call stamp,--setting "tool $(LAYOUT_VERSION)" --setting "sdc $(SDC_LAYOUT)" \
 	  $(LAYOUT_INPUTS) flow/$(LEVEL)/$(1).tcl $(BUILD_DIR)/$(2) $(3))
 
@@ -90,11 +96,33 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	$$(call layout_stage,$(1))
 endef
 
-$(eval $(call layout_rules,floorplan,synth.v,$(wildcard flow/$(LEVEL)/pdn.tcl)))
+ifeq ($(LEVEL),switch_core)
+  FLOORPLAN_INPUTS := $(PARTITION_LEF) $(PARTITION_SLOW)
+endif
+
+$(eval $(call layout_rules,floorplan,synth.v,$(wildcard flow/$(LEVEL)/pdn.tcl) $(FLOORPLAN_INPUTS)))
 $(eval $(call layout_rules,scan_swap,floorplan.odb))
 $(eval $(call layout_rules,place_global,scan_swap.odb))
 $(eval $(call layout_rules,scan_stitch,place_global.odb))
 $(eval $(call layout_rules,place_detail,scan_stitch.odb))
+$(eval $(call layout_rules,route_global,place_detail.odb))
+
+# Partition views after detailed placement, one corner a session. The top's
+# layout takes them from the partition's own build.
+ifeq ($(LEVEL),port_group)
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/place_detail.odb FORCE
+	$(call stamp,--setting "tool $(LAYOUT_VERSION)" --setting "sdc $(SDC_LAYOUT)" \
+	  $(LAYOUT_INPUTS) flow/$(LEVEL)/views.tcl $<)
+
+$(BUILD_DIR)/views/port_group.lef: $(BUILD_DIR)/views.stamp
+	$(call layout_view,slow)
+	$(call layout_view,fast)
+	$(call layout_view,typical)
+	@test -s $@ && ls $(BUILD_DIR)/views/port_group_{ss,ff,tt}.lib > /dev/null
+else
+$(PARTITION_LEF) $(PARTITION_SLOW): FORCE
+	$(MAKE) LEVEL=port_group BUILD_DIR=$(BUILD_ROOT)/port_group views
+endif
 
 # Netlist of the last global placement, with the scan chains stitched
 $(BUILD_DIR)/placed.stamp: $(BUILD_DIR)/scan_stitch.odb FORCE
@@ -103,10 +131,52 @@ $(BUILD_DIR)/placed.stamp: $(BUILD_DIR)/scan_stitch.odb FORCE
 $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.stamp
 	$(call layout_netlist,$(BUILD_DIR)/scan_stitch.odb)
 
-.PHONY: floorplan place place-global
+.PHONY: floorplan place place-global views route-global
 floorplan:    $(BUILD_DIR)/floorplan.odb
 place-global: $(BUILD_DIR)/placed.v
 place:        $(BUILD_DIR)/place_detail.odb
+views:        $(BUILD_DIR)/views/port_group.lef
+route-global: $(BUILD_DIR)/route_global.odb
+
+# ----------------------------------------------------------------------------
+# MAC pin order
+# ----------------------------------------------------------------------------
+.PHONY: pin-order
+pin-order:
+	mkdir -p $(BUILD_ROOT)
+	python3 scripts/mac_pin_order.py -o $(BUILD_ROOT)/mac_pin_order.csv
+	@cmp -s $(BUILD_ROOT)/mac_pin_order.csv views/mac_pin_order.csv || \
+	  { echo "pin-order: views/mac_pin_order.csv differs from its generator's output"; \
+	    diff views/mac_pin_order.csv $(BUILD_ROOT)/mac_pin_order.csv | head -20; exit 1; }
+	@echo "pin-order: views/mac_pin_order.csv matches its generator"
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+# Each level's placed layout, drawn from its DEF and reduced to a small PNG.
+# The viewer leaves out cells narrower than a few pixels, so the wide top is
+# drawn at a larger width before the reduction.
+PICTURE_LIMIT              := 300000
+PICTURE_WIDTH_port_group   := 1600
+PICTURE_WIDTH_switch_core  := 4800
+
+.PHONY: picture picture-level
+picture:
+	$(MAKE) LEVEL=port_group picture-level
+	$(MAKE) LEVEL=switch_core picture-level
+
+picture-level: $(BUILD_DIR)/place_detail.odb
+	@command -v convert > /dev/null || \
+	  { echo "picture: ImageMagick (convert) is needed to shrink the picture; install it first"; exit 1; }
+	env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD_DIR)/place_detail.def \
+	    IMAGE_PNG=$(BUILD_DIR)/$(LEVEL)_placed_full.png IMAGE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) \
+	    IMAGE_LEFS="$(if $(filter switch_core,$(LEVEL)),$(PARTITION_LEF))" \
+	  openroad -no_init -no_splash -exit flow/image.tcl > $(BUILD_DIR)/picture.log 2>&1 || \
+	  { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+	convert $(BUILD_DIR)/$(LEVEL)_placed_full.png -resize 800x -colors 64 $(BUILD_DIR)/$(LEVEL)_placed.png
+	@size=$$(stat -c %s $(BUILD_DIR)/$(LEVEL)_placed.png); \
+	  echo "picture: $(BUILD_DIR)/$(LEVEL)_placed.png, $$size bytes"; \
+	  test $$size -lt $(PICTURE_LIMIT) || { echo "picture: larger than $(PICTURE_LIMIT) bytes"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -127,12 +197,33 @@ $(BUILD_DIR)/equivalence_placed.stamp: $(BUILD_DIR)/placed.v FORCE
 $(BUILD_DIR)/equivalence_placed.txt: $(BUILD_DIR)/equivalence_placed.stamp
 	$(call prove,$(BUILD_DIR)/placed.v,$(BUILD_DIR)/equivalence_placed,scan_out) | tee $@
 
-.PHONY: equivalence-synth equivalence-placed check-layout early-synth early-placed
+.PHONY: equivalence-synth equivalence-placed check-layout check-layout-bad check-modes
+.PHONY: early-synth early-placed
 equivalence-synth:  $(BUILD_DIR)/equivalence_synth.txt
 equivalence-placed: $(BUILD_DIR)/equivalence_placed.txt
 
+CHECK_LEFS := $(if $(filter switch_core,$(LEVEL)),--lef $(PARTITION_LEF))
+
 check-layout: $(BUILD_DIR)/scan_stitch.odb
-	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD_DIR)/scan_stitch.def
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD_DIR)/scan_stitch.def $(CHECK_LEFS)
+
+# The check must find misses in the deliberately bad floorplan. A crash or a
+# missing input is not such a finding.
+check-layout-bad:
+	mkdir -p $(BUILD_ROOT)
+	python3 scripts/check_floorplan.py --level port_group \
+	  --def tests/cases/check_floorplan_bad.def > $(BUILD_ROOT)/check_floorplan_bad.txt 2>&1 || true
+	@grep -Eq "^check_floorplan: [1-9][0-9]* misses$$" $(BUILD_ROOT)/check_floorplan_bad.txt || \
+	  { cat $(BUILD_ROOT)/check_floorplan_bad.txt; echo "check-layout-bad: the bad floorplan was not caught"; exit 1; }
+	@echo "check-layout-bad: $$(tail -1 $(BUILD_ROOT)/check_floorplan_bad.txt) in the bad floorplan, as expected"
+
+# Every endpoint constrained under each mode's SDC that the flow reads, with
+# a slack report of each, on the stitched placement unless told otherwise
+MODE_STAGE ?= scan_stitch
+
+check-modes: $(BUILD_DIR)/$(MODE_STAGE).odb
+	$(call layout_mode,func,$(SDC_FUNC),$(MODE_STAGE))
+	$(call layout_mode,flow,$(SDC_LAYOUT),$(MODE_STAGE))
 
 early-synth: $(BUILD_DIR)/synth.v
 	signoff run signoff/$(LEVEL).toml --early $<
@@ -153,10 +244,12 @@ test:
 	python3 -m pytest -q tests
 	signoff run signoff/port_group.toml --only lock,design,bench
 	signoff run signoff/switch_core.toml --only lock,design,bench
+	$(MAKE) pin-order
 	$(MAKE) ci
 
 ci:
-	$(MAKE) LEVEL=port_group synth equivalence-placed check-layout early-placed
+	$(MAKE) LEVEL=port_group synth equivalence-placed check-modes check-layout check-layout-bad \
+	  early-placed
 	$(MAKE) LEVEL=switch_core synth early-synth
 
 # Each level is judged even where the other fails.
@@ -164,10 +257,10 @@ signoff:
 	$(MAKE) -k signoff-port_group signoff-switch_core
 
 signoff-port_group:
-	$(MAKE) LEVEL=port_group synth place
+	$(MAKE) LEVEL=port_group synth place views
 	signoff run signoff/port_group.toml
 
 signoff-switch_core:
-	$(MAKE) LEVEL=port_group place
-	$(MAKE) LEVEL=switch_core synth
+	$(MAKE) LEVEL=port_group place views
+	$(MAKE) LEVEL=switch_core synth route-global
 	signoff run signoff/switch_core.toml
