@@ -242,8 +242,8 @@ eqcheck:
 .PHONY: test ci signoff signoff-port_group signoff-switch_core
 test:
 	python3 -m pytest -q tests
-	signoff run signoff/port_group.toml --only lock,design,bench
-	signoff run signoff/switch_core.toml --only lock,design,bench
+	signoff run signoff/port_group.toml --only lock,design,bench,mutants
+	signoff run signoff/switch_core.toml --only lock,design,bench,mutants
 	$(MAKE) pin-order
 	$(MAKE) ci
 
