@@ -12,22 +12,23 @@ load_stage place_detail
 
 # The placement estimate misses much of the strip's long wires, which the
 # routed layers show. Timing is repaired once more on a first global route,
-# and the cells are legalized before the route that is kept.
+# and only the nets that legalization then moves are routed again.
 global_route -allow_congestion
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap
 global_connect
-detailed_placement
-check_placement -verbose
-check_supplies on
 
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 set congestion_file [file join $report_dir congestion.rpt]
 file delete -force $congestion_file
+global_route -start_incremental
+detailed_placement
 tee -file [file join $report_dir global_route.log] \
-  [list global_route -verbose -allow_congestion -congestion_report_file $congestion_file]
+  [list global_route -end_incremental -verbose -allow_congestion -congestion_report_file $congestion_file]
+check_placement -verbose
+check_supplies on
 
 # ----------------------------------------------------------------------------
 # Overflow, whole die and strip
