@@ -233,9 +233,10 @@ takes ceil(L / 8) + 1 or ceil(L / 16) + 1 words. The crossbar ends a frame at
 its entry's maximum length and marks it bad. A frame is committed to the FIFO
 when it arrives whole and good (it passes every check of 2.1). A bad frame is
 removed from the FIFO and never sent. An output sends committed frames whole,
-one at a time. When a frame ends, the next frame sent is the oldest committed
-high-priority frame if there is one, else the oldest committed low-priority
-frame.
+one at a time. The next frame sent is the oldest committed high-priority frame if there is
+one, else the oldest committed low-priority frame. It is chosen up to 16 beats
+before the current frame's last beat, so a high-priority frame committed
+within that window follows the low-priority frame already chosen.
 
 2.6 Frame outcomes and counters
 -------------------------------

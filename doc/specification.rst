@@ -541,9 +541,25 @@ Run                     Checks
 
 The workload offers back-to-back low-priority unicast frames on all 16 inputs,
 each input sending to its own fixed output, with lengths uniform from 64 to
-1,518 bytes and table settings under which no frame is policed away. The
-workload's table settings are added here when the testbench fixes them. The
-two figures that sign-off judges are given in the table below.
+1,518 bytes and table settings under which no frame is policed away. Its
+settings are given in the table below.
+
+=====================  ======================================================
+Setting                Value
+=====================  ======================================================
+Link of input p        0x100 + 17 p
+Output of input p      (5 p + 3) mod 16
+Table entry            Valid, low priority, maximum length 1,518, gap 8 ticks,
+                       account credit 0
+Registers              Reset values (TICK_CYCLES 1, WAIT_LIMIT 0x0A00)
+Frames                 At least 8,000 beats per input, no idle between frames
+Window                 5,000 cycles from cycle 1,800 after the readies rise
+=====================  ======================================================
+
+A frame of 64 bytes takes 16 cycles, so a gap of 8 ticks at one tick a cycle
+never refuses a frame. Frames refused at admission are allowed, and each must
+be counted in DROP_FULL; DROP_POLICE, DROP_ERROR and DROP_WAIT must stay 0.
+The two figures that sign-off judges are given in the table below.
 
 =======================  ========  ===================================================
 Line printed             Limit     Measured
@@ -553,8 +569,9 @@ FIGURE beats_per_cycle   >= 15.0   Beats sent on ``mac_tx`` per cycle, summed ov
 FIGURE policing_cycles   <= 9      Largest verdict latency in the latency run
 =======================  ========  ===================================================
 
-The steady state runs from the cycle in which every output has sent its first
-frame to the cycle in which the last frame is offered. Only the latency run
+The measurement window lies inside the steady state, which runs from the
+cycle in which every output has sent its first frame to the cycle in which the
+last frame is offered; the run fails if any input is idle inside the window. Only the latency run
 prints ``FIGURE policing_cycles``, because a figure printed by the workload run
 would be taken first. Each finding of the design review names the run that
 covers it.
