@@ -231,8 +231,8 @@ early-synth: $(BUILD_DIR)/synth.v
 early-placed: $(BUILD_DIR)/scan_stitch.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/scan_stitch.def
 
-.PHONY: eqcheck
-eqcheck:
+.PHONY: equivalence
+equivalence:
 	$(MAKE) LEVEL=port_group equivalence-synth equivalence-placed
 	$(MAKE) LEVEL=switch_core equivalence-synth
 
