@@ -45,6 +45,16 @@ foreach parameter $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$rtl_options {*}$::env(SYNTH_FILES)
 
 # ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Unnamed resets are inferred from behaviour, and a register whose reset
+# looks redundant from power-up then loses it (FLOW-051). The named inputs
+# keep every reset of the RTL, and the gates let the reset clear an x in a
+# four-state run of the netlist.
+set_reset_inputs $::env(SYNTH_RESETS)
+set_reset_gates -where_needed
+
+# ----------------------------------------------------------------------------
 # Registers and clock gates
 # ----------------------------------------------------------------------------
 # Registers keep their names and are neither merged nor inverted, so the
