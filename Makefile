@@ -11,7 +11,9 @@ LEVEL        ?= port_group
 BUILD_ROOT   ?= build
 BUILD_DIR    ?= $(BUILD_ROOT)/$(LEVEL)
 PROJECT_ROOT := $(CURDIR)
-export PROJECT_ROOT
+FLOW_HOME    ?= /opt/orfs/flow
+PDK_ROOT     ?= /opt/pdk
+export PROJECT_ROOT FLOW_HOME PDK_ROOT
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -21,6 +23,8 @@ DESIGN_switch_core     := design.json
 BLACKBOXES_switch_core := port_group
 CLOCKS_port_group      := clk
 CLOCKS_switch_core     := clk axil_clk
+RESETS_port_group      := rst_n frame_rst_n
+RESETS_switch_core     := rst_n axil_rst_n
 
 DESIGN_FILE := $(DESIGN_$(LEVEL))
 ifeq ($(DESIGN_FILE),)
@@ -30,6 +34,7 @@ endif
 RTL_FILES        := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(DESIGN_FILE))
 BLACKBOXES       := $(BLACKBOXES_$(LEVEL))
 CLOCK_PORTS      := $(CLOCKS_$(LEVEL))
+RESET_PORTS      := $(RESETS_$(LEVEL))
 SDC_FUNC         := constraints/$(LEVEL).func.sdc
 SDC_LAYOUT       := constraints/$(LEVEL).flow.sdc
 CONSTRAINTS      := $(sort $(wildcard constraints/$(LEVEL).*.sdc)) grade/long_life.tcl
@@ -60,7 +65,8 @@ synth: $(BUILD_DIR)/synth.v $(BUILD_DIR)/cells.txt $(BUILD_DIR)/synth_timing.txt
 
 $(BUILD_DIR)/synth.stamp: FORCE
 	$(call stamp,--setting "level $(LEVEL)" --setting "parameters $(SYNTH_PARAMETERS)" \
-	  --setting "blackboxes $(BLACKBOXES)" --setting "tool $(SYNTHESIS_VERSION)" \
+	  --setting "blackboxes $(BLACKBOXES)" --setting "resets $(RESET_PORTS)" \
+	  --setting "tool $(SYNTHESIS_VERSION)" \
 	  $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(EXTRA_LIBERTY))
 
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
@@ -231,6 +237,36 @@ early-synth: $(BUILD_DIR)/synth.v
 early-placed: $(BUILD_DIR)/scan_stitch.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD_DIR)/scan_stitch.def
 
+# Shift through every chain of the stitched netlist. The top's chains run
+# through the partition's own stitched netlist.
+.PHONY: scan-shift reset-x reset-x-gates clock-trunk
+scan-shift: $(BUILD_DIR)/placed.v
+	$(if $(filter switch_core,$(LEVEL)),$(MAKE) LEVEL=port_group place-global)
+	python3 scripts/scan_shift_check.py --level $(LEVEL) --build $(BUILD_ROOT)
+
+# Four-state power-up reset of the RTL, then of both levels' netlists
+reset-x:
+	python3 scripts/reset_x_check.py --level port_group --work $(BUILD_ROOT)/reset_x/port_group
+	python3 scripts/reset_x_check.py --level switch_core --work $(BUILD_ROOT)/reset_x/switch_core
+
+reset-x-gates:
+	$(MAKE) LEVEL=port_group synth
+	$(MAKE) LEVEL=switch_core synth
+	python3 scripts/reset_x_check.py --level port_group --netlist $(BUILD_ROOT)/port_group/synth.v \
+	  --work $(BUILD_ROOT)/reset_x/port_group_gates
+	python3 scripts/reset_x_check.py --level switch_core --netlist $(BUILD_ROOT)/switch_core/synth.v \
+	  --netlist $(BUILD_ROOT)/port_group/synth.v --work $(BUILD_ROOT)/reset_x/switch_core_gates
+
+# Clock trunks of the routed layout on the grade's trunk layers
+TRUNK_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef) \
+  $(if $(filter switch_core,$(LEVEL)),$(PARTITION_LEF))
+
+clock-trunk: $(BUILD_DIR)/final.def
+	openroad -python -no_init -no_splash -exit scripts/clock_trunk_report.py --level $(LEVEL) \
+	  --def $< $(addprefix --lef ,$(TRUNK_LEFS)) | tee $(BUILD_DIR)/clock_trunk.txt
+
 .PHONY: equivalence
 equivalence:
 	$(MAKE) LEVEL=port_group equivalence-synth equivalence-placed
@@ -251,6 +287,7 @@ ci:
 	$(MAKE) LEVEL=port_group synth equivalence-placed check-modes check-layout check-layout-bad \
 	  early-placed
 	$(MAKE) LEVEL=switch_core synth early-synth
+	$(MAKE) reset-x
 
 # Each level is judged even where the other fails.
 signoff:

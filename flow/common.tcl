@@ -431,16 +431,56 @@ proc swap_scan_flops {} {
 
 # Scan enable joins the flops only once they are placed, so that global
 # placement does not buffer it; buffer_tree then builds its tree.
+# Synthesis ties SE of the clock gates it infers low, which would hold
+# their registers in shift, so every clock gate is moved onto scan enable
+# and the tie cells left without a load are removed.
 proc connect_scan_enable {scan_enable} {
-  set se_net [[[ord::get_db_block] findBTerm $scan_enable] getNet]
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+  set block  [ord::get_db_block]
+  set se_net [[$block findBTerm $scan_enable] getNet]
+  set flops 0
+  set gates 0
+  set old_nets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
       [$inst findITerm SE] connect $se_net
-      incr count
+      incr flops
+    } elseif {[string match ICG* $master]} {
+      set iterm [$inst findITerm SE]
+      set net [$iterm getNet]
+      if {$net ne $se_net} {
+        if {$net ne "NULL"} {
+          $iterm disconnect
+          lappend old_nets $net
+        }
+        $iterm connect $se_net
+        incr gates
+      }
     }
   }
-  puts "scan enable: $count flops"
+
+  set ties 0
+  foreach net [lsort -unique $old_nets] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {[string match TIE* [[$driver getMaster] getName]]} {
+          odb::dbInst_destroy $driver
+          incr ties
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "scan enable: $flops flops, $gates clock gates moved off a constant, $ties tie cells removed"
 }
 
 # Port that the clock pin of a flop is fed from, through buffers and gates.
