@@ -64,8 +64,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Inferred gates use the same cell as the clock_gate wrapper, which has a
-# simulation model in the project.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 16
+# simulation model in the project. None goes behind a wrapper gate, because
+# two gates in a row deepen the whole balanced tree, and its latency costs
+# the ports' hold and setup under the derates.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 -max_bits 16 -not_behind_gates
 
 # ----------------------------------------------------------------------------
 # Constraints
