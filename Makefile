@@ -111,12 +111,35 @@ $(eval $(call layout_rules,scan_swap,floorplan.odb))
 $(eval $(call layout_rules,place_global,scan_swap.odb))
 $(eval $(call layout_rules,scan_stitch,place_global.odb))
 $(eval $(call layout_rules,place_detail,scan_stitch.odb))
-$(eval $(call layout_rules,route_global,place_detail.odb))
+$(eval $(call layout_rules,cts,place_detail.odb))
+$(eval $(call layout_rules,route_global,cts.odb))
+$(eval $(call layout_rules,route_detail,route_global.odb))
 
-# Partition views after detailed placement, one corner a session. The top's
+# The routed stage also writes final.odb and final.def.
+$(BUILD_DIR)/final.def: $(BUILD_DIR)/route_detail.odb
+	@test -s $@ || { echo "$@ is missing after detailed routing"; exit 1; }
+
+# GDS of the routed layout, with every cell's own layout as an instance.
+# The SRAMs have only an abstract, so they stay empty cells.
+GDS_LEFS  := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+GDS_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds \
+  SL_220121a.gds)
+ifeq ($(LEVEL),switch_core)
+  GDS_LEFS  += $(PARTITION_LEF)
+  GDS_CELLS += $(BUILD_ROOT)/port_group/final.gds
+endif
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $< --top $(LEVEL) --allow-empty 'fakeram_256x(64|128)' \
+	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(addprefix --lef ,$(GDS_LEFS)) \
+	  $(addprefix --gds ,$(GDS_CELLS)) -o $@
+
+# Partition views of the routed layout, one corner a session. The top's
 # layout takes them from the partition's own build.
 ifeq ($(LEVEL),port_group)
-$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/place_detail.odb FORCE
+$(BUILD_DIR)/views.stamp: $(BUILD_DIR)/route_detail.odb FORCE
 	$(call stamp,--setting "tool $(LAYOUT_VERSION)" --setting "sdc $(SDC_LAYOUT)" \
 	  $(LAYOUT_INPUTS) flow/$(LEVEL)/views.tcl $<)
 
@@ -128,6 +151,9 @@ $(BUILD_DIR)/views/port_group.lef: $(BUILD_DIR)/views.stamp
 else
 $(PARTITION_LEF) $(PARTITION_SLOW): FORCE
 	$(MAKE) LEVEL=port_group BUILD_DIR=$(BUILD_ROOT)/port_group views
+
+$(BUILD_ROOT)/port_group/final.gds: FORCE
+	$(MAKE) LEVEL=port_group BUILD_DIR=$(BUILD_ROOT)/port_group gds
 endif
 
 # Netlist of the last global placement, with the scan chains stitched
@@ -137,12 +163,15 @@ $(BUILD_DIR)/placed.stamp: $(BUILD_DIR)/scan_stitch.odb FORCE
 $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.stamp
 	$(call layout_netlist,$(BUILD_DIR)/scan_stitch.odb)
 
-.PHONY: floorplan place place-global views route-global
+.PHONY: floorplan place place-global cts views route-global route gds
 floorplan:    $(BUILD_DIR)/floorplan.odb
 place-global: $(BUILD_DIR)/placed.v
 place:        $(BUILD_DIR)/place_detail.odb
+cts:          $(BUILD_DIR)/cts.odb
 views:        $(BUILD_DIR)/views/port_group.lef
 route-global: $(BUILD_DIR)/route_global.odb
+route:        $(BUILD_DIR)/final.def
+gds:          $(BUILD_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # MAC pin order
@@ -275,7 +304,7 @@ equivalence:
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: test ci signoff signoff-port_group signoff-switch_core
+.PHONY: test ci signoff signoff-port_group signoff-switch_core own-checks
 test:
 	python3 -m pytest -q tests
 	signoff run signoff/port_group.toml --only lock,design,bench,mutants
@@ -289,15 +318,20 @@ ci:
 	$(MAKE) LEVEL=switch_core synth early-synth
 	$(MAKE) reset-x
 
-# Each level is judged even where the other fails.
+# Both levels are built to GDS first. Each level is then judged even where
+# the other fails, and the project's own checks follow.
 signoff:
-	$(MAKE) -k signoff-port_group signoff-switch_core
+	$(MAKE) LEVEL=port_group synth gds views
+	$(MAKE) LEVEL=switch_core synth gds
+	$(MAKE) -k signoff-port_group signoff-switch_core own-checks
 
 signoff-port_group:
-	$(MAKE) LEVEL=port_group synth place views
 	signoff run signoff/port_group.toml
 
 signoff-switch_core:
-	$(MAKE) LEVEL=port_group place views
-	$(MAKE) LEVEL=switch_core synth route-global
 	signoff run signoff/switch_core.toml
+
+own-checks:
+	$(MAKE) -k LEVEL=port_group scan-shift clock-trunk
+	$(MAKE) -k LEVEL=switch_core scan-shift clock-trunk
+	$(MAKE) reset-x-gates

@@ -36,20 +36,40 @@ proc read_kit_lefs {} {
   }
 }
 
-# One corner a session, SS unless a view of another corner is written
+# One corner a session, SS unless a view of another corner is written.
+# Repair after the tree loads the slow and fast corners together.
 set corner [setting CORNER slow]
 set corner_libs [dict get {slow SS fast FF typical TT} $corner]
 
-proc read_kit_liberty {} {
+proc kit_liberty_files {corner} {
+  set libs [dict get {slow SS fast FF typical TT} $corner]
+  set files {}
   foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach file [glob [file join $::lib_dir asap7sc7p5t_${group}_${vt}_${::corner_libs}_nldm_*.lib*]] {
-        read_liberty $file
-      }
+      lappend files {*}[glob [file join $::lib_dir asap7sc7p5t_${group}_${vt}_${libs}_nldm_*.lib*]]
     }
   }
   foreach ram {fakeram_256x64 fakeram_256x128} {
-    read_liberty [file join $::lib_dir $ram.lib]
+    lappend files [file join $::lib_dir $ram.lib]
+  }
+  foreach pattern $::extra_liberty {
+    lappend files [require_file [format $pattern [string tolower $libs]]]
+  }
+  return $files
+}
+
+proc read_kit_liberty {{corners {}}} {
+  if {[llength $corners] == 0} {
+    foreach file [kit_liberty_files $::corner] {
+      read_liberty $file
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [kit_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
   }
 }
 
@@ -72,16 +92,39 @@ proc read_constraints {} {
   }
   source [file join $::platform_dir setRC.tcl]
   set_dont_use $::dont_use_cells
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+
+  # Clock wires are estimated on the lower trunk layer, where the tree's
+  # long nets are routed, instead of the platform's mean of all layers.
+  set trunk_layers [dict get $::clock_trunk_layers $::design]
+  set ::clock_layers [join $trunk_layers -]
+  set_wire_rc -clock -layer [lindex $trunk_layers 0]
 }
 
-proc load_stage {stage} {
+# Stages from the clock tree on read the SDC with the tree built, so that
+# the port budgets count from the mean clock arrival.
+set tree_stages {cts route_global route_detail final}
+
+proc load_stage {stage {corners {}}} {
   read_db [require_file [file join $::build_dir $stage.odb]]
-  read_kit_liberty
-  foreach file $::extra_liberty {
-    read_liberty [require_file $file]
+  read_kit_liberty $corners
+  if {$stage in $::tree_stages} {
+    set ::clock_tree_built 1
   }
   read_constraints
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The SDC again once the tree and its parasitics stand
+proc refresh_constraints {parasitics} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$parasitics
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -$parasitics
 }
 
 proc save_stage {stage} {
@@ -105,10 +148,13 @@ proc report_stage {stage {parasitics placement}} {
   file mkdir $report_dir
   set report [file join $report_dir $stage.rpt]
 
-  estimate_parasitics -$parasitics
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
   report_tns                                          >  $report
   report_wns                                          >> $report
   report_worst_slack -max                             >> $report
+  report_worst_slack -min                             >> $report
   report_design_area                                  >> $report
   report_checks -path_delay max -group_path_count 10 -sort_by_slack \
     -fields {slew cap fanout} -digits 1              >> $report
@@ -728,4 +774,111 @@ proc bisect {loads max_fanout} {
   set half [expr {[llength $sorted] / 2}]
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
                  [bisect [lrange $sorted $half end] $max_fanout]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers. Their clock pins are taken off before the tree
+# and each is hung on the nearest leaf of the register tree after it.
+proc detach_macro_clocks {} {
+  set detached {}
+  foreach inst [macros_of fakeram_*] {
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      $iterm disconnect
+      lappend detached [list $iterm [$net getName]]
+    }
+  }
+  puts "macro clocks: [llength $detached] SRAM clock pins taken off the tree"
+  return $detached
+}
+
+proc hang_macro_clocks {detached} {
+  set block [ord::get_db_block]
+
+  # Leaf nets: driven by a buffer of the tree and clocking a flop
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![regexp {clk|clock} [$net getName]]} {
+      continue
+    }
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        if {[string match BUF* [$master getName]]} {
+          set driver [$iterm getInst]
+        }
+      } elseif {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$driver ne "" && $flops > 0} {
+      lappend leaves [list $net {*}[inst_centre $driver]]
+    }
+  }
+  if {[llength $leaves] == 0} {
+    error "no leaf net of the register tree for the SRAM clock pins"
+  }
+
+  set distances {}
+  foreach item $detached {
+    lassign $item iterm old_name
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    lappend distances [microns $best_distance]
+  }
+  puts [format "macro clocks: %d SRAM clock pins on leaf nets, at most %.1f um from the leaf buffer" \
+    [llength $detached] [tcl::mathfunc::max 0 {*}$distances]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Total overflow from the congestion table of a logged global route
+proc route_overflow {log} {
+  set handle [open $log]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> h v total]} {
+    error "no congestion table in $log"
+  }
+  return $total
+}
+
+# Routed wires on the router's checker, with the marker count
+proc require_clean_route {report} {
+  set count [detailed_route_drc_count $report]
+  if {$count > 0} {
+    error "$count routing violations left, see $report"
+  }
+  puts "routing: no violations"
+}
+
+proc detailed_route_drc_count {report} {
+  if {![file exists $report]} {
+    error "no routing violation report $report"
+  }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
 }

@@ -54,8 +54,28 @@ set north_global_ports  {clk rst_n frame_rst_n cfg_run scan_en scan_in scan_out}
 # Routing and power
 # ----------------------------------------------------------------------------
 set signal_layers       M2-M6
-set clock_layers        M2-M6
 set supply_pin_layer    M6
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Latency costs the ports twice under the grade's derates, once at setup
+# and once at hold, so the tree takes strong buffers and wide clusters.
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_buffers       {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew      40
+set clock_cluster_size  64
+set clock_cluster_span  60
+set hold_margin         8
+
+# The platform bars the HB delay cells with the other small cells. Hold
+# repair takes them, which needs far fewer cells than buffers.
+set hold_cells          {HB*xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Scan

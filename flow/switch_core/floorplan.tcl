@@ -7,9 +7,6 @@ source [file join [file dirname [info script]] setup.tcl]
 read_kit_lefs
 read_lef [require_file $partition_lef]
 read_kit_liberty
-foreach file $extra_liberty {
-  read_liberty [require_file $file]
-}
 read_verilog [require_file $netlist]
 link_design $design
 read_constraints

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage place_detail
+load_stage cts {slow fast}
 
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
@@ -14,9 +14,12 @@ load_stage place_detail
 # routed layers show. Timing is repaired once more on a first global route,
 # and only the nets that legalization then moves are routed again.
 global_route -allow_congestion
-estimate_parasitics -global_routing
+refresh_constraints global_routing
 repair_design
 repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set_dont_use $hold_cells
 global_connect
 
 set report_dir [file join $build_dir reports]
@@ -127,5 +130,11 @@ puts $handle $strip_report
 close $handle
 puts $strip_report
 
+if {$total_overflow > 0} {
+  error "global route overflows by $total_overflow, $strip_overflow of it in the strip"
+}
+
 report_stage route_global global_routing
+report_checks -path_delay min -group_path_count 10 -digits 1 \
+  > [file join $report_dir route_global_hold.rpt]
 save_stage route_global

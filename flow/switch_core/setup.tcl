@@ -15,7 +15,7 @@ set grade_file      [setting GRADE          $repo_dir/grade/long_life.tcl]
 set pin_order_file  [setting PIN_ORDER      $repo_dir/views/mac_pin_order.csv]
 set partition_views [setting PARTITION_VIEWS $repo_dir/build/port_group/views]
 set partition_lef   [file join $partition_views port_group.lef]
-set extra_liberty   [list [file join $partition_views port_group_ss.lib]]
+set extra_liberty   [list [file join $partition_views port_group_%s.lib]]
 
 file mkdir $build_dir
 
@@ -52,9 +52,24 @@ set control_pin_span    24
 # Routing and power
 # ----------------------------------------------------------------------------
 set signal_layers       M2-M7
-set clock_layers        M2-M7
 set bump_pitch          32.4
 set bump_pad            16.0
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_root_buffer   BUFx24_ASAP7_75t_L
+set clock_buffers       {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew      40
+set clock_cluster_size  64
+set clock_cluster_span  60
+set hold_margin         8
+set hold_cells          {HB*xp67_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Scan
