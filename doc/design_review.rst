@@ -37,8 +37,9 @@ interface document.
        6.2), which gives partitions of about 141 x 204 um and a die of about
        588 x 294 um. The arrival time is stamped in the top, so no time base
        crosses the die.
-     - First placement and first global route of the top, with no overflow in
-       the strip and the wire count at the centre cut in the run record.
+     - First placement and first global route of the top (run P2): no
+       overflow in the strip, and 2,128 nets across the centre cut on 63% to
+       68% of the M4 and M6 tracks.
    * - R2
      - A low-priority FIFO has 16 words free and ``mac_tx`` is stalled. A frame
        of a link whose maximum length is 64 bytes is granted, but its source
