@@ -69,9 +69,15 @@ foreach inst [macros_of fakeram_*] {
   dict lappend columns $lane [list $slot $inst]
 }
 
+# The SRAMs' M4 pins fall on the M4 tracks only where the macro's origin
+# stands on the 0.048 um track pitch in y, so every column starts there.
+# Both SRAM heights are whole multiples of the pitch. Abutted SRAMs left
+# the wire to a pin at the upper one's foot too close to the lower one's
+# obstruction, so a gap of whole tracks separates them.
+set sram_gap 0.96
 foreach lane [lsort -integer [dict keys $columns]] {
   set x [snap_down [expr {$core_margin + $lane * $lane_width}] 0.054]
-  set y $core_margin
+  set y [snap_up $core_margin 0.048]
   set slots [lsort -integer -index 0 [dict get $columns $lane]]
   if {[llength $slots] != 3 || [lsearch -exact [lmap s $slots {lindex $s 0}] 2] < 0} {
     error "lane $lane holds [llength $slots] SRAMs, three expected"
@@ -82,7 +88,7 @@ foreach lane [lsort -integer [dict keys $columns]] {
     set width  [microns [[$inst getMaster] getWidth]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $sram_gap}]
   }
   puts [format "lane %d: column at x %.3f, top at %.3f um" $lane $x $y]
 }

@@ -82,7 +82,10 @@ set bank_master [[ord::get_db] findMaster fakeram_256x64]
 set bank_width  [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set centre [expr {$die_width / 2}]
-set bank_y [snap_down [expr {$strip_bottom + ($strip_height - $bank_height) / 2}] $row_height]
+# The banks' M4 pins meet the M4 tracks (0.048 um) only where the origin
+# lies on that pitch in y, so the origin takes the rows' and the tracks'
+# common grid of 2.16 um.
+set bank_y [snap_down [expr {$strip_bottom + ($strip_height - $bank_height) / 2}] 2.16]
 set bank_pitch [snap_up $bank_width 0.054]
 set left  [snap_down [expr {$centre - $bank_gap / 2 - 2 * $bank_pitch}] 0.054]
 set right [snap_up [expr {$centre + $bank_gap / 2}] 0.054]

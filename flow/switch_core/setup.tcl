@@ -69,7 +69,10 @@ set hold_cells          {HB*xp67_ASAP7_75t_*}
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Rows take the implant of the cells beside them, so fill comes in every
+# threshold voltage.
+set filler_cells        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                         FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ----------------------------------------------------------------------------
 # Scan
