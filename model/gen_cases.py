@@ -52,6 +52,10 @@ OP_EXPECT_CUT = 0x17
 OP_NOTE = 0x18
 OP_CHECK_LAST = 0x19
 OP_ACCOUNTS = 0x1A
+OP_READ_SUM = 0x1B
+
+# A fragment refused at admission counts in DROP_FULL, one admitted in DROP_ERROR
+EITHER_COUNTERS = ("DROP_FULL", "DROP_ERROR")
 
 TREADY_LOW = 0
 TREADY_HIGH = 1
@@ -105,7 +109,7 @@ def beats(length):
 
 class Frame:
     def __init__(self, port, start, length, link, seed, tuser, bad_fcs, odd_keep,
-                 outcome, out_mask, wait_drop, may_lose, no_order, dynamic):
+                 outcome, out_mask, wait_drop, may_lose, no_order, dynamic, either_drop=False):
         self.port = port
         self.start = start
         self.length = length
@@ -120,6 +124,7 @@ class Frame:
         self.may_lose = may_lose
         self.no_order = no_order
         self.dynamic = dynamic
+        self.either_drop = either_drop
         self.frame_id = None
         self.actual_start = None
         self.outcome = None
@@ -157,6 +162,7 @@ class Case:
         self.registers = dict(m.RESET_VALUES)
         self.table = {}
         self.counters = {name: [0] * m.PORTS for name in m.COUNTER_NAMES}
+        self.either_drops = [0] * m.PORTS
         self.hypotheses = [{"extra": extra, "now": 1000, "table": {}} for extra in (0, 20000)]
         self.stale_links = set()
 
@@ -184,6 +190,8 @@ class Case:
         if port is not None or name == "POL_CYCLES":
             if port is not None:
                 self.counters[name][port] = 0
+                if name in EITHER_COUNTERS:
+                    self.either_drops[port] = 0
             return
         word = address & 0xFFC
         if word in m.WRITABLE_BITS:
@@ -252,8 +260,15 @@ class Case:
 
     def check_counters(self, ports=range(m.PORTS), names=m.COUNTER_NAMES):
         for port in ports:
+            either = self.either_drops[port]
             for name in names:
+                if either and name in EITHER_COUNTERS:
+                    continue
                 self.read(m.counter_address(name, port))
+            if either and all(name in names for name in EITHER_COUNTERS):
+                full, error = (m.counter_address(name, port) for name in EITHER_COUNTERS)
+                total = sum(self.counters[name][port] for name in EITHER_COUNTERS) + either
+                self.op(OP_READ_SUM, full, error, min(total, 2 * m.COUNTER_MAX))
 
     def clear_counters(self, ports=range(m.PORTS)):
         for port in ports:
@@ -263,12 +278,15 @@ class Case:
     # frames
     def frame(self, port, start, length, link, tuser=False, bad_fcs=False, odd_keep=False,
               outcome=None, out_mask=None, wait_drop=0, may_lose=False, no_order=False,
-              dynamic=False, seed=None):
+              dynamic=False, seed=None, either_drop=False):
         if seed is None:
             seed = self.seed
             self.seed = (self.seed * 1103515245 + 12345) & 0xFFFF
+        if either_drop:
+            assert length < m.LINK_ID_END and out_mask is None
+            outcome, out_mask, may_lose = m.OUTCOME_FRAGMENT_RUNT, 0, True
         frame = Frame(port, start, length, link, seed, tuser, bad_fcs, odd_keep, outcome,
-                      out_mask, wait_drop, may_lose, no_order, dynamic)
+                      out_mask, wait_drop, may_lose, no_order, dynamic, either_drop)
         self.pending.append(frame)
         return frame
 
@@ -341,6 +359,10 @@ class Case:
             if frame.forced_mask is not None:
                 mask = frame.forced_mask
             frame.out_mask = mask & ~frame.wait_drop
+            if frame.either_drop:
+                self.counters["RX_FRAMES"][frame.port] += 1
+                self.either_drops[frame.port] += 1
+                continue
             if frame.may_lose:
                 continue
             self.counters["RX_FRAMES"][frame.port] += 1
@@ -391,6 +413,7 @@ class Case:
         self.op(OP_CORE_RESET, hold_cycles, write_address, write_data, read_address, flags)
         self.registers = dict(m.RESET_VALUES)
         self.counters = {name: [0] * m.PORTS for name in m.COUNTER_NAMES}
+        self.either_drops = [0] * m.PORTS
         self.table = {}
         for hypothesis in self.hypotheses:
             hypothesis["table"] = {}
@@ -506,7 +529,7 @@ def case_workload():
 # ----------------------------------------------------------------------------
 
 def case_latency():
-    case = Case("latency", 12000, "policing latency and registers")
+    case = Case("latency", 32000, "policing latency and registers")
 
     for address in (m.REG_ID, m.REG_TICK_CYCLES, m.REG_WAIT_LIMIT, m.REG_RX_ENABLE,
                     m.REG_POL_CYCLES, m.REG_TBL_INDEX, m.REG_TBL_DATA_LO, m.REG_TBL_DATA_HI):
@@ -577,7 +600,56 @@ def case_latency():
         case.read(m.REG_POL_CYCLES, 0)
     case.op(OP_POL_FIGURE, 0, m.UNCONTENDED_VERDICT_CYCLE, m.REQUIRED_VERDICT_CYCLE)
     case.check_counters([port for port, _ in singles] + [(port + 7) % m.PORTS for port, _ in singles])
+    case.note(1)
+
+    # every port alone, then runts whose requests wait for the previous verdict
+    for port in range(m.PORTS):
+        case.table_write(CHAIN_RUNT_LINK + port, entry(bit((port + 5) % m.PORTS)))
+        case.table_write(CHAIN_FRAME_LINK + port, entry(bit((port + 9) % m.PORTS), 1, 256))
+    case.clear_counters()
+    for port in range(m.PORTS):
+        case.write(m.REG_POL_CYCLES, 0)
+        batch = [case.frame(port, 0, 64, CHAIN_RUNT_LINK + port)]
+        case.send()
+        case.wait_idle(CHAIN_QUIET)
+        case.check_delivered(batch)
+        case.op(OP_POL_CHECK, 0, m.UNCONTENDED_VERDICT_CYCLE, m.UNCONTENDED_VERDICT_CYCLE)
+
+        # chains of three move the longest wait round every descriptor entry
+        for _ in range(m.DESC_DEPTH):
+            case.write(m.REG_POL_CYCLES, 0)
+            batch = runt_chain(case, port, CHAIN_RUNTS)
+            case.send()
+            case.wait_idle(CHAIN_QUIET)
+            case.check_delivered(batch)
+            floor = max(m.chained_latency_floor(chain_link_cycles(batch)))
+            assert floor > 16
+            case.op(OP_POL_CHECK, 0, floor, m.POL_CYCLES_MAX)
+    case.check_counters()
     return case
+
+
+CHAIN_RUNT_LINK = 0x180
+CHAIN_FRAME_LINK = 0x1A0
+CHAIN_RUNT_LENGTH = 8
+CHAIN_RUNTS = 2
+CHAIN_QUIET = 60
+
+
+def runt_chain(case, port, runts):
+    """Back-to-back runts, then a frame whose request waits behind theirs."""
+    frames = []
+    start = 0
+    for _ in range(runts):
+        frames.append(case.frame(port, start, CHAIN_RUNT_LENGTH, CHAIN_RUNT_LINK + port))
+        start += beats(CHAIN_RUNT_LENGTH)
+    frames.append(case.frame(port, start, 64, CHAIN_FRAME_LINK + port))
+    return frames
+
+
+def chain_link_cycles(frames):
+    """Cycle of the beat completing each link ID, from the first beat of the chain."""
+    return [frame.actual_start - frames[0].actual_start + m.LINK_ID_END // 4 for frame in frames]
 
 
 # ----------------------------------------------------------------------------
@@ -747,7 +819,7 @@ def case_lookup():
 # ----------------------------------------------------------------------------
 
 def case_multicast():
-    case = Case("multicast", 15000, "multicast delivery and hold-and-wait")
+    case = Case("multicast", 20000, "multicast delivery and hold-and-wait")
 
     case.table_write(0x050, entry(bit(1, 3, 5, 7, 9, 11, 13, 15)))
     case.table_write(0x051, entry(0xFFFF, 1, 600))
@@ -813,7 +885,35 @@ def case_multicast():
     case.wait_idle(300)
     case.check_delivered(batch)
     case.check_counters()
+    case.note(4)
+
+    # every other input raises behind a long frame, in a different order each round
+    for number, (output, blocker, order) in enumerate(AGE_ROUNDS):
+        case.table_write(AGE_LINK + 2 * number, entry(bit(output), 0, m.MAX_FRAME))
+        case.table_write(AGE_LINK + 2 * number + 1, entry(bit(output), 0, 64))
+        assert sorted(order + [blocker]) == list(range(m.PORTS))
+        case.op(OP_LOG_CLEAR)
+        long_frame = case.frame(blocker, 0, m.MAX_FRAME, AGE_LINK + 2 * number)
+        raised = [case.frame(port, AGE_START + AGE_SPACING * rank, 64, AGE_LINK + 2 * number + 1)
+                  for rank, port in enumerate(order)]
+        assert AGE_START + AGE_SPACING * len(order) < beats(m.MAX_FRAME) - 100
+        batch = case.send()
+        case.wait_idle()
+        case.check_delivered(batch)
+        case.expect_order(output, [long_frame] + raised)
+    case.check_counters()
     return case
+
+
+AGE_LINK = 0x090
+AGE_START = 30
+AGE_SPACING = 6
+AGE_ROUNDS = [
+    (3, 15, list(range(0, 15))),
+    (9, 0, list(range(1, 16))),
+    (12, 15, list(range(14, -1, -1))),
+    (6, 0, [9, 2, 14, 7, 5, 12, 1, 10, 15, 4, 8, 3, 13, 6, 11]),
+]
 
 
 # ----------------------------------------------------------------------------
@@ -821,7 +921,7 @@ def case_multicast():
 # ----------------------------------------------------------------------------
 
 def case_priority():
-    case = Case("priority", 12000, "strict priority at the output")
+    case = Case("priority", 16000, "strict priority at the output")
     case.table_write(0x030, entry(bit(4), 0, 256))
     case.table_write(0x031, entry(bit(4), 1, 128))
     case.tready([4], TREADY_LOW)
@@ -861,7 +961,23 @@ def case_priority():
     case.tready([11], TREADY_HIGH)
     case.check_delivered(batch)
     case.check_counters()
+    case.note(3)
+
+    # every output sends maximum high-priority frames while the next one is written
+    for port in range(m.PORTS):
+        case.table_write(STREAM_LINK + port, entry(bit((port + 1) % m.PORTS), 1, m.MAX_FRAME))
+    batch = []
+    for port in range(m.PORTS):
+        for _ in range(2):
+            batch.append(case.frame(port, 0, m.MAX_FRAME - 2 * port, STREAM_LINK + port))
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
     return case
+
+
+STREAM_LINK = 0x2A0
 
 
 # ----------------------------------------------------------------------------
@@ -869,7 +985,7 @@ def case_priority():
 # ----------------------------------------------------------------------------
 
 def case_full():
-    case = Case("full", 30000, "output FIFO full and the bounded wait")
+    case = Case("full", 40000, "output FIFO full and the bounded wait")
 
     # over-length frame into a nearly full high-priority FIFO
     case.table_write(0x0F1, entry(bit(10), 1, 200))
@@ -984,7 +1100,64 @@ def case_full():
     case.check_delivered(batch)
     case.expect_order(9, fill + held)
     case.check_counters([2, 3, 4, 9])
+    case.note(6)
+
+    # every port holds all its descriptors behind a busy output, the rest refused
+    for output in range(m.PORTS):
+        case.table_write(BLOCK_LINK + output, entry(bit(output), 0, m.MAX_FRAME))
+        case.table_write(HOLD_LINK + output, entry(bit(output), 0, 64))
+    case.clear_counters()
+    for holders in (range(0, 8), range(8, 16)):
+        case.op(OP_LOG_CLEAR)
+        expected = {}
+        for number, port in enumerate(holders):
+            blocker = (port + 8) % m.PORTS
+            expected[number] = [case.frame(blocker, 0, m.MAX_FRAME, BLOCK_LINK + number)]
+            for count in range(m.DESC_DEPTH + 2):
+                if count < m.DESC_DEPTH:
+                    expected[number].append(case.frame(port, HOLD_START, 64, HOLD_LINK + number))
+                else:
+                    case.frame(port, HOLD_START, 64, HOLD_LINK + number, outcome=m.OUTCOME_FULL,
+                               out_mask=0)
+        assert HOLD_START + (m.DESC_DEPTH + 2) * beats(64) < beats(m.MAX_FRAME)
+        batch = case.send()
+        case.wait_idle()
+        case.check_delivered(batch)
+        for number, frames in expected.items():
+            case.expect_order(number, frames)
+        case.check_counters()
+        case.clear_counters()
+    case.note(7)
+
+    # every input waits at every stalled output and is dropped there, then sends again
+    case.write(m.REG_WAIT_LIMIT, wait_limit)
+    for port in range(m.PORTS):
+        case.table_write(WAIT_LINK + port, entry(bit((port + 1) % m.PORTS), 1, m.MAX_FRAME))
+        case.table_write(RESUME_LINK + port, entry(bit((port + 2) % m.PORTS), port & 1, 400))
+    case.table_write(WAIT_ALL_LINK, entry(0xFFFF, 1, m.MAX_FRAME))
+    case.tready(range(m.PORTS), TREADY_LOW)
+    batch = []
+    for port in range(m.PORTS):
+        batch.append(case.frame(port, 0, m.MAX_FRAME, WAIT_LINK + port))
+        batch.append(case.frame(port, 0, 64, WAIT_ALL_LINK, wait_drop=0xFFFF))
+    case.send()
+    case.wait_mark(beats(m.MAX_FRAME) + raised + wait_limit + 200)
+    case.tready(range(m.PORTS), TREADY_HIGH)
+    case.wait_idle()
+    batch += [case.frame(port, 0, 100 + port, RESUME_LINK + port) for port in range(m.PORTS)]
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
     return case
+
+
+WAIT_LINK = 0x1B0
+WAIT_ALL_LINK = 0x1AF
+RESUME_LINK = 0x270
+BLOCK_LINK = 0x1C0
+HOLD_LINK = 0x1E0
+HOLD_START = 40
 
 
 # ----------------------------------------------------------------------------
@@ -992,7 +1165,7 @@ def case_full():
 # ----------------------------------------------------------------------------
 
 def case_errors():
-    case = Case("errors", 11000, "frame errors and outcomes")
+    case = Case("errors", 26000, "frame errors and outcomes")
 
     for port in range(m.PORTS):
         case.table_write(0x200 + port, entry(bit((port + 8) % m.PORTS), port & 1))
@@ -1070,7 +1243,72 @@ def case_errors():
     case.wait_idle()
     case.check_delivered(batch)
     case.check_counters()
+    case.note(2)
+
+    # back-to-back fragments behind a runt: refusals meet the retirements
+    case.clear_counters()
+    batch = []
+    for port in range(m.PORTS):
+        batch.append(case.frame(port, 0, CHAIN_RUNT_LENGTH, link(port)))
+        for _ in range(m.DESC_DEPTH - 1):
+            batch.append(case.frame(port, 0, 1, link(port)))
+        for _ in range(FRAGMENT_STREAM):
+            batch.append(case.frame(port, 0, 1, link(port), either_drop=True))
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
+    case.note(3)
+
+    # frames cut at a four-byte limit between whole ones, back to back
+    for port in range(m.PORTS):
+        case.table_write(TINY_LINK + port, entry(bit((port + 8) % m.PORTS), port & 1, 4))
+    batch = []
+    for port in range(m.PORTS):
+        for number in range(2 * m.DESC_DEPTH):
+            tiny = number % 4 >= 2
+            batch.append(case.frame(port, 0, 64 + 4 * number, (TINY_LINK if tiny else 0x200) + port))
+    case.send()
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
+    case.note(4)
+
+    # a disabled port refuses in the cycles of four retirements in a row
+    for output in range(m.PORTS):
+        case.table_write(CASCADE_LINK + output, entry(bit(output), 0, m.MAX_FRAME))
+    case.clear_counters()
+    for holders in (range(0, 8), range(8, 16)):
+        batch = []
+        for port in holders:
+            output = (port + 3) % m.PORTS
+            batch.append(case.frame((port + 8) % m.PORTS, 0, m.MAX_FRAME, CASCADE_LINK + output))
+            batch.append(case.frame(port, CASCADE_HEAD_START, 64, CASCADE_LINK + output))
+            for _ in range(m.DESC_DEPTH - 1):
+                batch.append(case.frame(port, CASCADE_HEAD_START + beats(64), 1, CASCADE_LINK + output))
+        case.send()
+        case.wait_mark(CASCADE_DISABLE)
+        case.write(m.REG_RX_ENABLE, 0xFFFF & ~bit(*holders))
+        case.wait_mark(CASCADE_STREAM_MARK)
+        for port in holders:
+            for count in range(CASCADE_STREAM[1] - CASCADE_STREAM[0]):
+                batch.append(case.frame(port, CASCADE_STREAM[0], 1, CASCADE_LINK + port))
+        case.send()
+        case.wait_idle()
+        case.write(m.REG_RX_ENABLE, 0xFFFF)
+        case.check_delivered(batch)
+        case.check_counters()
+        case.clear_counters()
     return case
+
+
+FRAGMENT_STREAM = 16
+TINY_LINK = 0x260
+CASCADE_LINK = 0x240
+CASCADE_HEAD_START = 20
+CASCADE_DISABLE = 60
+CASCADE_STREAM_MARK = 150
+CASCADE_STREAM = (230, 340)
 
 
 # ----------------------------------------------------------------------------
@@ -1078,7 +1316,7 @@ def case_errors():
 # ----------------------------------------------------------------------------
 
 def case_core_reset():
-    case = Case("core_reset", 8000, "core reset in mid-traffic")
+    case = Case("core_reset", 10000, "core reset in mid-traffic")
 
     for port in range(8):
         case.table_write(0x100 + port, entry(bit(port + 8), port & 1))
@@ -1099,8 +1337,8 @@ def case_core_reset():
     batch = case.send()
     case.wait_mark(600)
     case.frame(9, 0, 100, 0x109)
-    first = case.core_reset(40, m.REG_WAIT_LIMIT, 0x0777, m.REG_ID, 1)
-    case.op(OP_CHECK_LAST, 0, m.ID_VALUE, 0xFFFFFFFF)
+    first = case.core_reset(40, m.REG_WAIT_LIMIT, 0x0777, m.REG_TICK_CYCLES, 1)
+    case.op(OP_CHECK_LAST, 0, m.RESET_VALUES[m.REG_TICK_CYCLES], 0xFFFFFFFF)
     case.op(OP_EXPECT_CUT, 0, 0xFF00)
     case.wait_idle()
     case.check_delivered(batch + first)
@@ -1122,7 +1360,19 @@ def case_core_reset():
     case.wait_idle()
     case.check_delivered(after)
     case.check_counters(range(10))
+    case.note(1)
+
+    # the reset falls a few cycles later in the cut read each time
+    for delay in CUT_DELAYS:
+        case.write(m.REG_TICK_CYCLES, 5)
+        case.core_reset(8, m.REG_TBL_DATA_LO, 0x5A5A0000 + delay, m.REG_TICK_CYCLES, 1 | delay << 8)
+        case.op(OP_CHECK_LAST, 0, m.RESET_VALUES[m.REG_TICK_CYCLES], 0xFFFFFFFF)
+        case.read(m.REG_TBL_DATA_LO)
+        case.read(m.REG_ID)
     return case
+
+
+CUT_DELAYS = range(1, 9)
 
 
 # ----------------------------------------------------------------------------

@@ -350,6 +350,25 @@ def lookup_latency_bounds(count, cycles_per_lookup):
     return lower, upper
 
 
+# A port registers its next request no earlier than the cycle after the
+# previous verdict reaches the partition, so its verdicts lie seven or more
+# cycles apart.
+VERDICT_SPACING = 7
+
+
+def chained_latency_floor(link_cycles):
+    """Least verdict latency of each request of one port, by link-ID cycle."""
+    floors = []
+    previous = None
+    for cycle in link_cycles:
+        verdict = cycle + UNCONTENDED_VERDICT_CYCLE
+        if previous is not None:
+            verdict = max(verdict, previous + VERDICT_SPACING)
+        floors.append(verdict - cycle)
+        previous = verdict
+    return floors
+
+
 def stored_words(length, priority):
     word_bytes = HIGH_WORD_BYTES if priority else LOW_WORD_BYTES
     return ceil_div(length, word_bytes) + 1

@@ -264,6 +264,12 @@ def test_reservation_words():
     assert m.stored_words(65, 0) == 6
 
 
+def test_chained_latency_floor():
+    assert m.chained_latency_floor([1, 3, 5, 7]) == [8, 13, 18, 23]
+    assert m.chained_latency_floor([1, 100]) == [8, 8]
+    assert m.chained_latency_floor([1, 4]) == [8, 12]
+
+
 def test_two_maximum_high_frames_do_not_fit():
     assert 2 * m.reservation_words(m.MAX_FRAME, 1) > m.FIFO_WORDS
 
@@ -330,6 +336,59 @@ def test_errors_case_runt_charges_credit():
     case = g.case_errors()
     port_8 = [frame.outcome for frame in case.frames if frame.port == 8 and frame.link == 0x228]
     assert port_8 == [m.OUTCOME_FRAGMENT_RUNT, m.OUTCOME_FORWARD, m.OUTCOME_POLICE]
+
+
+def test_either_drop_read_as_a_sum():
+    case = g.Case("probe", 1000, "probe")
+    case.table_write(7, g.entry(g.bit(2)))
+    case.frame(3, 0, 8, 7)
+    case.frame(3, 0, 1, 7)
+    for _ in range(5):
+        case.frame(3, 0, 1, 7, either_drop=True)
+    case.send()
+    ops = len(case.ops)
+    case.check_counters([3])
+    checks = [int(line, 16) for line in case.ops[ops:]]
+    reads = {value >> 128 & 0xFFF: value >> 96 & 0xFFFFFFFF for value in checks if value >> 152 == g.OP_READ}
+    sums = [value for value in checks if value >> 152 == g.OP_READ_SUM]
+    assert reads[m.counter_address("RX_FRAMES", 3)] == 7
+    assert m.counter_address("DROP_FULL", 3) not in reads
+    assert m.counter_address("DROP_ERROR", 3) not in reads
+    assert len(sums) == 1 and sums[0] >> 64 & 0xFFFFFFFF == 7
+    case.clear_counters([3])
+    assert case.either_drops[3] == 0
+
+
+def test_full_case_fills_every_port_descriptors():
+    case = g.case_full()
+    for port in range(m.PORTS):
+        held = [frame for frame in case.frames
+                if frame.port == port and g.HOLD_LINK <= frame.link < g.HOLD_LINK + m.PORTS]
+        assert [frame.outcome for frame in held] == [m.OUTCOME_FORWARD] * m.DESC_DEPTH + [m.OUTCOME_FULL] * 2
+
+
+def test_errors_case_cascade_refuses_every_stream_frame():
+    case = g.case_errors()
+    stream = [frame for frame in case.frames if frame.link >= g.CASCADE_LINK and frame.length == 1
+              and frame.outcome == m.OUTCOME_FULL]
+    assert len(stream) == m.PORTS * (g.CASCADE_STREAM[1] - g.CASCADE_STREAM[0])
+    tiny = [frame for frame in case.frames if g.TINY_LINK <= frame.link < g.TINY_LINK + m.PORTS]
+    assert tiny and all(frame.outcome == m.OUTCOME_ERROR and frame.out_mask == 0 for frame in tiny)
+
+
+def test_full_case_wait_drops_one_frame_of_every_port():
+    case = g.case_full()
+    dropped = [frame for frame in case.frames if frame.link == g.WAIT_ALL_LINK]
+    assert sorted(frame.port for frame in dropped) == list(range(m.PORTS))
+    assert all(frame.wait_drop == 0xFFFF and frame.out_mask == 0 for frame in dropped)
+
+
+def test_age_rounds_raise_every_input_after_lower_ones():
+    for output, blocker, order in g.AGE_ROUNDS:
+        assert blocker not in order and len(order) == m.PORTS - 1
+    ascending = [order for _, _, order in g.AGE_ROUNDS if order == sorted(order)]
+    descending = [order for _, _, order in g.AGE_ROUNDS if order == sorted(order, reverse=True)]
+    assert set().union(*ascending) == set(range(m.PORTS)) and descending
 
 
 def test_margin_check_rejects_close_verdict():
