@@ -218,6 +218,7 @@ proc require_constrained {} {
   set kind ""
   set free {}
   set unstitched 0
+  set unloaded 0
   set listed 0
   foreach line $lines {
     if {[regexp {^Warning: There (?:is|are) (\d+) (unconstrained endpoint|unclocked register/latch pin)} $line -> count kind]} {
@@ -226,6 +227,14 @@ proc require_constrained {} {
     }
     if {$kind eq "" || ![regexp {^\s+(\S+)$} $line -> name]} {
       set kind ""
+      continue
+    }
+    # An input that drives nothing ends no path. The timer lists such ports
+    # once input delays count from a reference pin of the built tree.
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+        && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      incr unloaded
       continue
     }
     if {[regexp {/(SE|SI)$} $name]} {
@@ -237,13 +246,13 @@ proc require_constrained {} {
     }
     lappend free "$kind $name"
   }
-  if {[llength $free] + $unstitched != $listed} {
-    error "check_setup listed [expr {[llength $free] + $unstitched}] of $listed pins it counted, see $log"
+  if {[llength $free] + $unstitched + $unloaded != $listed} {
+    error "check_setup listed [expr {[llength $free] + $unstitched + $unloaded}] of $listed pins it counted, see $log"
   }
   if {[llength $free] > 0} {
     error "constraints of $::sdc_file leave [llength $free] pins free:\n[join [lrange $free 0 19] \n]"
   }
-  puts "constraints: every endpoint constrained under [file tail $::sdc_file], $unstitched scan pins not yet stitched"
+  puts "constraints: every endpoint constrained under [file tail $::sdc_file], $unstitched scan pins not yet stitched, $unloaded inputs without a load"
 }
 
 # Every macro fixed, inside the core, on the manufacturing grid and, in x, on

@@ -45,5 +45,34 @@ save_stage route_detail
 write_db  [file join $build_dir final.odb]
 write_def [file join $build_dir final.def]
 
+# ----------------------------------------------------------------------------
+# Drop analysis
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis, so they take the extraction rules' values. Each net is fed at
+# the bump points that the grid wrote for sign-off, each a square of the
+# M9 strap's width.
+set feed_size 1.6
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set handle [open [require_file [file join $build_dir power_sources.toml]]]
+set sources_text [read $handle]
+close $handle
+foreach {net_name volts} {VDD 0.63 VSS 0.0} {
+  if {![regexp -line "^sources\.$net_name = \\\[(.*)\\\]\$" $sources_text -> points]} {
+    error "no feed points of $net_name in power_sources.toml"
+  }
+  set source_file [file join $report_dir bumps_$net_name.vsrc]
+  set handle [open $source_file w]
+  foreach {- x y} [regexp -all -inline {\["M9", ([\d.]+), ([\d.]+)\]} $points] {
+    puts $handle "$x, $y, $feed_size, $volts"
+  }
+  close $handle
+  analyze_power_grid -net $net_name -corner slow -vsrc $source_file \
+    -voltage_file [file join $report_dir drop_$net_name.csv]
+}
+
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 report_stage route_detail_extracted none
