@@ -7,6 +7,9 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage scan_stitch
 
 global_placement -timing_driven -incremental -density $place_density
+
+# Every input gets a buffer of its own, so that no port meets logic directly.
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 

@@ -11,10 +11,6 @@ estimate_parasitics -placement
 # Trees
 # ----------------------------------------------------------------------------
 
-# The partitions' clock pins are sinks with the insertion delay of their
-# views, so the top's registers are balanced against the partitions' own.
-# axil_clk is built with core_clk, and its tree waits for the later one,
-# so that the two keep the offset of their source latencies.
 set sram_clocks [detach_macro_clocks]
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
@@ -23,6 +19,94 @@ clock_tree_synthesis \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_span
 hang_macro_clocks $sram_clocks
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder hung the partitions deep in the tree, so their own
+# registers came about 140 ps after the top's. Each partition clock pin is
+# moved to the nearest net below the second buffer level, where its view's
+# insertion delay brings its registers level with the top's.
+set block [ord::get_db_block]
+set level_nets [list [[$block findBTerm clk] getNet]]
+for {set level 0} {$level < $partition_clock_level} {incr level} {
+  set next {}
+  foreach net $level_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set level_nets $next
+}
+foreach name $partitions {
+  set iterm [[$block findInst $name] findITerm clk]
+  lassign [inst_centre [$iterm getInst]] x y
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach net $level_nets {
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        lassign [inst_centre [$candidate getInst]] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no clock net at level $partition_clock_level for $name"
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "partition clock: %s on %s, %.1f um from its driver" $name [$best getName] [microns $best_distance]]
+}
+
+# ----------------------------------------------------------------------------
+# axil_clk against core_clk
+# ----------------------------------------------------------------------------
+
+# The axil_clk tree is short, so delay cells are put in series at its root
+# until its registers' mean arrival is that of core_clk's registers plus
+# the mean of its source latency.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk slow]
+set axil_port_net [[$block findBTerm axil_clk] getNet]
+set root_loads [lmap iterm [$axil_port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+lassign [inst_centre [[lindex $root_loads 0] getInst]] root_x root_y
+set delay_net $axil_port_net
+set delay_cells 0
+for {set step 0} {$step < $axil_delay_limit} {incr step} {
+  set axil_mean [mean_clock_arrival axil_clk slow]
+  set missing [expr {$core_mean + $axil_source_offset - $axil_mean}]
+  puts [format "axil_clk: core_clk mean %.1f, axil_clk mean %.1f, %.1f ps short" $core_mean $axil_mean $missing]
+  if {$missing < $axil_delay_step / 2} {
+    break
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $axil_delay_cell] axil_clk_delay_$step]
+  set output [odb::dbNet_create $block axil_clk_delayed_$step]
+  $output setSigType CLOCK
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$cell findITerm A] connect $delay_net
+  [$cell findITerm Y] connect $output
+  $cell setLocation $root_x $root_y
+  $cell setPlacementStatus PLACED
+  set delay_net $output
+  incr delay_cells
+  estimate_parasitics -placement
+}
+puts "axil_clk: $delay_cells delay cells at the root"
 global_connect
 detailed_placement
 

@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage scan_stitch
 
 global_placement -timing_driven -incremental -density $place_density
+
+# Each MAC die pin stands right below its partition pin, and the wire
+# between them is the top's whole share of the MAC budget. Buffers there
+# crowded the narrow edge below the partitions and left shorts on M7, so
+# these nets are kept as they are.
+set_dont_touch [get_nets -of_objects [get_ports mac_*]]
 estimate_parasitics -placement
 repair_design
 

@@ -64,6 +64,13 @@ set clock_max_skew      40
 set clock_cluster_size  64
 set clock_cluster_span  60
 set hold_margin         8
+set partition_clock_level 2
+
+# axil_clk's source latency is 30 to 120 ps, 75 ps on the mean.
+set axil_source_offset  75
+set axil_delay_cell     BUFx4_ASAP7_75t_L
+set axil_delay_step     25
+set axil_delay_limit    16
 set hold_cells          {HB*xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
