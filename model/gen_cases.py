@@ -606,6 +606,7 @@ def case_latency():
     for port in range(m.PORTS):
         case.table_write(CHAIN_RUNT_LINK + port, entry(bit((port + 5) % m.PORTS)))
         case.table_write(CHAIN_FRAME_LINK + port, entry(bit((port + 9) % m.PORTS), 1, 256))
+        case.table_write(CHAIN_LOW_LINK + port, entry(bit(port), 0, 256))
     case.clear_counters()
     for port in range(m.PORTS):
         case.write(m.REG_POL_CYCLES, 0)
@@ -616,15 +617,28 @@ def case_latency():
         case.op(OP_POL_CHECK, 0, m.UNCONTENDED_VERDICT_CYCLE, m.UNCONTENDED_VERDICT_CYCLE)
 
         # chains of three move the longest wait round every descriptor entry
+        output = (port + 9) % m.PORTS
+        case.op(OP_LOG_CLEAR)
+        case.tready([output], TREADY_LOW)
+        low = [case.frame((port + 1) % m.PORTS, 0, 200, CHAIN_LOW_LINK + output) for _ in range(2)]
+        case.send()
+        high = []
         for _ in range(m.DESC_DEPTH):
+            case.wait_mark(CHAIN_SPACING)
             case.write(m.REG_POL_CYCLES, 0)
-            batch = runt_chain(case, port, CHAIN_RUNTS)
+            chain = runt_chain(case, port, CHAIN_RUNTS)
+            high.append(chain[-1])
             case.send()
-            case.wait_idle(CHAIN_QUIET)
-            case.check_delivered(batch)
-            floor = max(m.chained_latency_floor(chain_link_cycles(batch)))
+            case.wait_mark(CHAIN_SPACING)
+            floor = max(m.chained_latency_floor(chain_link_cycles(chain)))
             assert floor > 16
             case.op(OP_POL_CHECK, 0, floor, m.POL_CYCLES_MAX)
+
+        # the frames ended before their verdicts, which carry the priority
+        case.tready([output], TREADY_HIGH)
+        case.wait_idle(CHAIN_QUIET)
+        case.check_delivered(low + high)
+        case.expect_order(output, low[:1] + high + low[1:])
     case.check_counters()
     return case
 
@@ -634,6 +648,8 @@ CHAIN_FRAME_LINK = 0x1A0
 CHAIN_RUNT_LENGTH = 8
 CHAIN_RUNTS = 2
 CHAIN_QUIET = 60
+CHAIN_LOW_LINK = 0x1C0
+CHAIN_SPACING = 80
 
 
 def runt_chain(case, port, runts):
@@ -985,7 +1001,7 @@ STREAM_LINK = 0x2A0
 # ----------------------------------------------------------------------------
 
 def case_full():
-    case = Case("full", 40000, "output FIFO full and the bounded wait")
+    case = Case("full", 50000, "output FIFO full and the bounded wait")
 
     # over-length frame into a nearly full high-priority FIFO
     case.table_write(0x0F1, entry(bit(10), 1, 200))
@@ -1129,6 +1145,36 @@ def case_full():
         case.clear_counters()
     case.note(7)
 
+    # reservations of exactly 256 words fill both FIFOs of every stalled output,
+    # and one more maximum reservation waits there until it is dropped
+    low_words = [m.reservation_words(length, 0) for length in EXACT_LOW]
+    high_words = [m.reservation_words(length, 1) for length in EXACT_HIGH]
+    assert sum(low_words) == m.FIFO_WORDS and sum(high_words) == m.FIFO_WORDS
+    assert all(m.stored_words(length, 0) == words for length, words in zip(EXACT_LOW, low_words))
+    assert all(m.stored_words(length, 1) == words for length, words in zip(EXACT_HIGH, high_words))
+    case.write(m.REG_WAIT_LIMIT, EXACT_WAIT)
+    for port in range(m.PORTS):
+        for number, length in enumerate(EXACT_LOW):
+            case.table_write(EXACT_LINK + 8 * port + number, entry(bit((port + 7) % m.PORTS), 0, length))
+        for number, length in enumerate(EXACT_HIGH):
+            case.table_write(EXACT_LINK + 8 * port + 4 + number, entry(bit((port + 3) % m.PORTS), 1, length))
+    case.tready(range(m.PORTS), TREADY_LOW)
+    batch = []
+    for port in range(m.PORTS):
+        low_output = bit((port + 7) % m.PORTS)
+        for number, length in enumerate(EXACT_LOW):
+            batch.append(case.frame(port, 0, length, EXACT_LINK + 8 * port + number))
+        for number, length in enumerate(EXACT_HIGH):
+            batch.append(case.frame(port, 0, length, EXACT_LINK + 8 * port + 4 + number))
+        batch.append(case.frame(port, 0, 64, EXACT_LINK + 8 * port, wait_drop=low_output))
+    case.send()
+    case.wait_mark(sum(beats(length) for length in EXACT_LOW + EXACT_HIGH) + EXACT_WAIT + 200)
+    case.tready(range(m.PORTS), TREADY_HIGH)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
+    case.note(8)
+
     # every input waits at every stalled output and is dropped there, then sends again
     case.write(m.REG_WAIT_LIMIT, wait_limit)
     for port in range(m.PORTS):
@@ -1153,6 +1199,10 @@ def case_full():
 
 
 WAIT_LINK = 0x1B0
+EXACT_LINK = 0x300
+EXACT_LOW = [m.MAX_FRAME, m.MAX_FRAME, 1008]
+EXACT_HIGH = [m.MAX_FRAME, 512]
+EXACT_WAIT = 300
 WAIT_ALL_LINK = 0x1AF
 RESUME_LINK = 0x270
 BLOCK_LINK = 0x1C0

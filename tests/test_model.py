@@ -383,6 +383,12 @@ def test_full_case_wait_drops_one_frame_of_every_port():
     assert all(frame.wait_drop == 0xFFFF and frame.out_mask == 0 for frame in dropped)
 
 
+def test_exact_fill_uses_every_word():
+    assert sum(m.reservation_words(length, 0) for length in g.EXACT_LOW) == m.FIFO_WORDS
+    assert sum(m.reservation_words(length, 1) for length in g.EXACT_HIGH) == m.FIFO_WORDS
+    assert sum(m.reservation_words(length, 0) for length in g.EXACT_LOW[:-1] + [1009]) > m.FIFO_WORDS
+
+
 def test_age_rounds_raise_every_input_after_lower_ones():
     for output, blocker, order in g.AGE_ROUNDS:
         assert blocker not in order and len(order) == m.PORTS - 1
