@@ -26,47 +26,60 @@ hang_macro_clocks $sram_clocks
 
 # The tree builder hung the partitions deep in the tree, so their own
 # registers came about 140 ps after the top's. Each partition clock pin is
-# moved to the nearest net below the second buffer level, where its view's
-# insertion delay brings its registers level with the top's.
+# moved to the tree net near it whose arrival, plus the partition's own
+# insertion delay, comes closest to the mean arrival at the top's
+# registers.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival core_clk slow]
 set block [ord::get_db_block]
-set level_nets [list [[$block findBTerm clk] getNet]]
-for {set level 0} {$level < $partition_clock_level} {incr level} {
-  set next {}
-  foreach net $level_nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend next [[$inst findITerm Y] getNet]
-      }
-    }
+
+proc pin_arrival {pin_name} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin_name]
+  set arrival 0.0
+  foreach {- early late_value} [regexp -all -inline {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text] {
+    set arrival [expr {max($arrival, ($early + $late_value) / 2)}]
   }
-  set level_nets $next
+  return $arrival
 }
+
 foreach name $partitions {
   set iterm [[$block findInst $name] findITerm clk]
-  lassign [inst_centre [$iterm getInst]] x y
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set target [expr {$core_mean - $partition_insertion}]
   set best ""
-  foreach net $level_nets {
+  foreach net [$block getNets] {
+    if {![string match clknet_* [$net getName]]} {
+      continue
+    }
     foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        lassign [inst_centre [$candidate getInst]] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
+      if {![$candidate isOutputSignal]} {
+        continue
+      }
+      lassign [inst_centre [$candidate getInst]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {[microns $distance] > $partition_clock_reach} {
+        continue
+      }
+      set arrival [pin_arrival "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"]
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_arrival $arrival
+        set best_distance $distance
       }
     }
   }
   if {$best eq ""} {
-    error "no clock net at level $partition_clock_level for $name"
+    error "no clock net within $partition_clock_reach um of $name"
   }
   $iterm disconnect
   $iterm connect $best
-  puts [format "partition clock: %s on %s, %.1f um from its driver" $name [$best getName] [microns $best_distance]]
+  puts [format "partition clock: %s on %s, arrival %.1f ps for %.1f, %.1f um away" \
+    $name [$best getName] $best_arrival $target [microns $best_distance]]
 }
 
 # ----------------------------------------------------------------------------
@@ -76,7 +89,6 @@ foreach name $partitions {
 # The axil_clk tree is short, so delay cells are put in series at its root
 # until its registers' mean arrival is that of core_clk's registers plus
 # the mean of its source latency.
-set ::clock_tree_built 1
 estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
 set axil_port_net [[$block findBTerm axil_clk] getNet]

@@ -86,7 +86,9 @@ set centre [expr {$die_width / 2}]
 # lies on that pitch in y, so the origin takes the rows' and the tracks'
 # common grid of 2.16 um.
 set bank_y [snap_down [expr {$strip_bottom + ($strip_height - $bank_height) / 2}] 2.16]
-set bank_pitch [snap_up $bank_width 0.054]
+# Side by side, two banks' M4 obstructions stood 20 nm apart, under the
+# kit's spacing, so each pair is parted by half a micron.
+set bank_pitch [snap_up [expr {$bank_width + $bank_spacing}] 0.054]
 set left  [snap_down [expr {$centre - $bank_gap / 2 - 2 * $bank_pitch}] 0.054]
 set right [snap_up [expr {$centre + $bank_gap / 2}] 0.054]
 set bank_x [list $left [expr {$left + $bank_pitch}] $right [expr {$right + $bank_pitch}]]

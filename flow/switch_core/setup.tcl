@@ -38,6 +38,7 @@ set long_wire_tracks    21.9
 set strip_minimum       [expr {$centre_cut_wires / $long_wire_tracks}]
 
 set bank_gap            30.24
+set bank_spacing        0.54
 set macro_halo          1.08
 set hold_keepout_width  3.24
 
@@ -64,13 +65,16 @@ set clock_max_skew      40
 set clock_cluster_size  64
 set clock_cluster_span  60
 set hold_margin         8
-set partition_clock_level 2
+# The partition's slow view puts its registers 207 to 233 ps behind its
+# clock pin (max_clock_tree_path).
+set partition_insertion 220
+set partition_clock_reach 60
 
 # axil_clk's source latency is 30 to 120 ps, 75 ps on the mean.
 set axil_source_offset  75
 set axil_delay_cell     BUFx4_ASAP7_75t_L
 set axil_delay_step     25
-set axil_delay_limit    16
+set axil_delay_limit    24
 set hold_cells          {HB*xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
