@@ -88,12 +88,16 @@ foreach name $partitions {
 
 # The axil_clk tree is short, so delay cells are put in series at its root
 # until its registers' mean arrival is that of core_clk's registers plus
-# the mean of its source latency.
+# the mean of its source latency. They stand a few microns apart, so that
+# each net between them is a trunk wire on the trunk layers.
 estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
 set axil_port_net [[$block findBTerm axil_clk] getNet]
 set root_loads [lmap iterm [$axil_port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 lassign [inst_centre [[lindex $root_loads 0] getInst]] root_x root_y
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set direction [expr {$root_x < ([$die xMin] + [$die xMax]) / 2 ? 1 : -1}]
 set delay_net $axil_port_net
 set delay_cells 0
 for {set step 0} {$step < $axil_delay_limit} {incr step} {
@@ -112,7 +116,7 @@ for {set step 0} {$step < $axil_delay_limit} {incr step} {
   }
   [$cell findITerm A] connect $delay_net
   [$cell findITerm Y] connect $output
-  $cell setLocation $root_x $root_y
+  $cell setLocation [expr {$root_x + $direction * int(($step + 1) * $axil_delay_spacing * $dbu)}] $root_y
   $cell setPlacementStatus PLACED
   set delay_net $output
   incr delay_cells

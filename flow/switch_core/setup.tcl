@@ -75,6 +75,7 @@ set axil_source_offset  75
 set axil_delay_cell     BUFx4_ASAP7_75t_L
 set axil_delay_step     25
 set axil_delay_limit    24
+set axil_delay_spacing  4.0
 set hold_cells          {HB*xp67_ASAP7_75t_*}
 
 # ----------------------------------------------------------------------------
