@@ -742,9 +742,11 @@ proc buffer_tree {net_name max_fanout master_name} {
     set next {}
     set index 0
     foreach cluster $clusters {
+      # A net named as its driver stops the Verilog readers, so the two
+      # names differ.
       set name "${net_name}_tree_${level}_$index"
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       set sum_x 0
       set sum_y 0
       foreach load $cluster {
