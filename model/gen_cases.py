@@ -1247,6 +1247,7 @@ def case_errors():
     batch.append(case.frame(8, 200, 64, 0x228))
     batch.append(case.frame(9, 0, 100, 0x3F0, bad_fcs=True))
     batch.append(case.frame(9, 200, 100, link(9)))
+    batch.append(case.frame(9, 400, 2100, link(9)))
     batch.append(case.frame(10, 0, 40, 0x3F1))
     batch.append(case.frame(10, 100, 8, link(10)))
     batch.append(case.frame(10, 200, 100, link(10)))
@@ -1313,14 +1314,15 @@ def case_errors():
     # frames cut at a four-byte limit between whole ones, back to back
     for port in range(m.PORTS):
         case.table_write(TINY_LINK + port, entry(bit((port + 8) % m.PORTS), port & 1, 4))
-    batch = []
-    for port in range(m.PORTS):
-        for number in range(2 * m.DESC_DEPTH):
-            tiny = number % 4 >= 2
-            batch.append(case.frame(port, 0, 64 + 4 * number, (TINY_LINK if tiny else 0x200) + port))
-    case.send()
-    case.wait_idle()
-    case.check_delivered(batch)
+    for shift in (0, 1):
+        batch = []
+        for port in range(m.PORTS):
+            for number in range(2 * m.DESC_DEPTH):
+                tiny = (number + shift) % 4 >= 2
+                batch.append(case.frame(port, 0, 64 + 4 * number, (TINY_LINK if tiny else 0x200) + port))
+        case.send()
+        case.wait_idle()
+        case.check_delivered(batch)
     case.check_counters()
     case.note(4)
 
