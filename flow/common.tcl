@@ -830,7 +830,7 @@ proc hang_macro_clocks {detached} {
       }
     }
     if {$driver ne "" && $flops > 0} {
-      lappend leaves [list $net {*}[inst_centre $driver]]
+      lappend leaves [list $net [buffered_source $net] {*}[inst_centre $driver]]
     }
   }
   if {[llength $leaves] == 0} {
@@ -846,18 +846,45 @@ proc hang_macro_clocks {detached} {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf net leaf_x leaf_y
+      lassign $leaf net source leaf_x leaf_y
+      if {$source ne $old_name} {
+        continue
+      }
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
+    if {$best eq ""} {
+      error "no leaf of the register tree is fed from $old_name through buffers alone"
+    }
     $iterm connect $best
     lappend distances [microns $best_distance]
   }
   puts [format "macro clocks: %d SRAM clock pins on leaf nets, at most %.1f um from the leaf buffer" \
     [llength $detached] [tcl::mathfunc::max 0 {*}$distances]]
+}
+
+# Net that feeds this one through buffers alone. A leaf behind a clock
+# gate has none, since the SRAMs must stay on the ungated clock.
+proc buffered_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
 }
 
 # ----------------------------------------------------------------------------

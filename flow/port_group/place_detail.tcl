@@ -8,8 +8,11 @@ load_stage scan_stitch
 
 global_placement -timing_driven -incremental -density $place_density
 
-# Every input gets a buffer of its own, so that no port meets logic directly.
+# Every input gets a buffer of its own, so that no port meets logic
+# directly. Repair took one of them out again, so the wires from the ports
+# to their buffers are kept.
 buffer_ports -inputs
+set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]]
 estimate_parasitics -placement
 repair_design
 
