@@ -23,8 +23,11 @@ set outside [at_mean_arrival core_clk]
 set mac_inputs  [get_ports -filter "direction == input"  mac_*]
 set mac_outputs [get_ports -filter "direction == output" mac_*]
 
+# The MAC inputs hold for 30 ps more than the budget asks, because at the
+# top the partition's registers may sit up to that much after the top's
+# mean arrival, and the top keeps the MAC wires free of buffers.
 set_input_delay  {*}$outside -max 430 $mac_inputs
-set_input_delay  {*}$outside -min   0 $mac_inputs
+set_input_delay  {*}$outside -min -30 $mac_inputs
 set_output_delay {*}$outside -max 430 $mac_outputs
 set_output_delay {*}$outside -min   0 $mac_outputs
 
