@@ -234,9 +234,11 @@ its entry's maximum length and marks it bad. A frame is committed to the FIFO
 when it arrives whole and good (it passes every check of 2.1). A bad frame is
 removed from the FIFO and never sent. An output sends committed frames whole,
 one at a time. The next frame sent is the oldest committed high-priority frame if there is
-one, else the oldest committed low-priority frame. It is chosen up to 16 beats
-before the current frame's last beat, so a high-priority frame committed
-within that window follows the low-priority frame already chosen.
+one, else the oldest committed low-priority frame. It is chosen as soon as the
+16-beat transmit queue behind the MAC has room for its first beat, which can be
+while the current frame waits on a stalled MAC. A high-priority frame committed
+after that choice follows the frame already chosen, so at most one
+lower-priority frame is sent ahead of it.
 
 2.6 Frame outcomes and counters
 -------------------------------

@@ -992,19 +992,19 @@ def case_priority():
     case.check_counters()
     case.note(4)
 
-    # a short low frame waiting behind a stalled one does not pass a committed high frame
+    # a committed high frame passes every low frame but the one chosen behind the stalled one
     case.table_write(0x036, entry(bit(3), 0, 64))
     case.table_write(0x037, entry(bit(3), 1, 64))
     case.tready([3], TREADY_LOW)
     case.op(OP_LOG_CLEAR)
-    low = [case.frame(port, 0, 64, 0x036) for port in (0, 1)]
+    low = [case.frame(port, 0, 64, 0x036) for port in (0, 1, 4)]
     high = case.frame(2, 200, 64, 0x037)
     batch = case.send()
     case.wait_mark(600)
     case.tready([3], TREADY_HIGH)
     case.wait_idle()
     case.check_delivered(batch)
-    case.expect_order(3, [low[0], high, low[1]])
+    case.expect_order(3, [low[0], low[1], high, low[2]])
     case.check_counters()
     return case
 
