@@ -50,6 +50,9 @@ proc live_unannotated {text} {
       continue
     }
     set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
+      set pin [sta::get_port_pin_error port [get_ports $name]]
+    }
     if {[llength $pin] != 1} {
       error "flat_timing: driver $name of the annotation report is not in the design"
     }
