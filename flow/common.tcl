@@ -859,10 +859,32 @@ proc hang_macro_clocks {detached} {
     if {$best eq ""} {
       error "no leaf of the register tree is fed from $old_name through buffers alone"
     }
-    $iterm connect $best
+
+    # A buffer of its own beside the SRAM, fed from the net above the leaf,
+    # keeps the SRAM's wire and load off the leaf, whose flops' clock slew
+    # it had pushed over the limit, and clocks the SRAM with the leaf.
+    set leaf_driver ""
+    foreach candidate [$best getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set leaf_driver [$candidate getInst]
+      }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    set sram [$iterm getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] \
+      [$sram getName]_clock]
+    set sram_net [odb::dbNet_create $block [$sram getName]_clock_out]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $sram_net
+    $iterm connect $sram_net
+    set sram_box [$sram getBBox]
+    set side [expr {2 * $x > [$sram_box xMin] + [$sram_box xMax] ? 1 : -1}]
+    $buffer setLocation [expr {$x + $side * int($::sram_clock_offset * [$block getDbUnitsPerMicron])}] $y
+    $buffer setPlacementStatus PLACED
     lappend distances [microns $best_distance]
   }
-  puts [format "macro clocks: %d SRAM clock pins on leaf nets, at most %.1f um from the leaf buffer" \
+  puts [format "macro clocks: %d SRAM clock buffers beside leaf buffers at most %.1f um away" \
     [llength $detached] [tcl::mathfunc::max 0 {*}$distances]]
 }
 

@@ -66,6 +66,8 @@ set clock_buffers       {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t
 set clock_max_skew      40
 set clock_cluster_size  64
 set clock_cluster_span  60
+set sram_clock_buffer   BUFx4_ASAP7_75t_L
+set sram_clock_offset   2.5
 set hold_margin         8
 
 # The platform bars the HB delay cells with the other small cells. Hold
