@@ -17,4 +17,7 @@ S1    7723f7d       port_group   synthesis        +56.0     0         --        
 S1    7911479       switch_core  synthesis        +107.6    0         --        --        --     44,096       s1_first_synthesis.rst
 P1    722db05       port_group   detail place     +34.0     0         --        --        --     54,113       p1_port_group_placement.rst
 P2    722db05       switch_core  global route     +13.9     0         -64       0         --     71,272       p2_switch_core_placement.rst
+PR5   546f23f       port_group   GDS              +7.6      0         -61       0         0      63.6k        r1_first_routing.rst
+PR6   5f9179b       port_group   detail route     +7.0      0         -48       0         0      --           r1_first_routing.rst
+TR4   546f23f       switch_core  GDS              +67.4     0         -50.9     0         0      73,255       r1_first_routing.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

@@ -33,19 +33,33 @@ rest on the SRAMs' typical-only timing are estimates.
 | Partition utilization (outline sized at 53%) | 53% | 58.3% after scan and repair | P1, 722db05 |
 | Outline | 2:1 | 613.44 x 306.72 um | P2, 722db05 |
 | Top channels | at most 12 um | 7.78 um | P2, 722db05 |
-| Clock at 1.031 GHz, hold, DRC, LVS, IR drop, power | sign-off | not run yet | |
+| Partition setup and hold after routing (sign-off extraction) | no negative slack | setup -1.5 ps at SS, hold -60.8 ps at SS | PR5, 546f23f |
+| Partition clock-pin slew at TT | at most 60 ps | 79.1 ps at 11 pins | PR5, 546f23f |
+| Partition routing, LVS, equivalence, electrical | sign-off | pass | PR5, 546f23f |
+| Top static IR drop (flow's own analysis, estimate) | at most 1.4% per rail | 1.14% VDD, 1.36% VSS | TR4, 546f23f |
+| Clock wire on trunk layers (partition, top) | all, pin access aside | 99.2%, 99.6% | PR4 15e5064, TR4 546f23f |
+| Mutants caught, top (all, control) | 85%, 70% | 29 of 30, 18 of 20 | bench at bc6e037 |
+| Coverage, top (lines, branches) | 90% | 99.3%, 98.4% | bench at 78a00d3 |
+| Power, DRC after the last change, whole sign-off run | sign-off | not run yet | |
 
 ## Status
 
-Closed: the specification and interface (doc/), the reference model and its
-tests, the self-checking testbench (twelve runs, all passing on the RTL at
-both levels), mutants at the partition level, the full-size RTL of both levels,
-synthesis at SS, and placement of both levels on the designed floorplan.
+Neither level is signed off.
 
-Open: clock trees, routing, GDS and the full sign-off run of each level, the
-hand-off views, coverage, the scan shift and reset simulations, flat timing
-across the hierarchy and the clock-trunk report. Neither level is signed off.
-signoff/pending lists every open sign-off item with its figure.
+Closed: the specification and interface (doc/), the reference model and its
+tests, the self-checking testbench (twelve runs, all passing at both levels,
+with mutants caught at both levels in CI), the full-size RTL of both levels,
+synthesis at SS, placement of both levels on the designed floorplan within the
+placement target, and the project's own scan shift, four-state reset and
+clock-trunk scripts.
+
+Open: both levels route to GDS, but the partition's hold on its top-facing
+inputs misses by about 61 ps at SS, which its 150 ps share of the input budget
+cannot hold (run record r1_first_routing). The top has not had a whole
+sign-off run, the flat timing across the hierarchy has run only on the
+project's own extraction, and power, gate-level simulation, crossings, DRC
+after the last change and the hand-off views are not judged. RTL freeze is not
+declared. signoff/pending lists each open sign-off item with its figure.
 
 ## Building and testing
 
