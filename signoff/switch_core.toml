@@ -38,6 +38,9 @@ model = ["sim/models/fakeram_256x128.v"]
 
 [[macro]]
 name  = "port_group"
+lef   = "build/port_group/views/port_group.lef"
+gds   = "build/port_group/final.gds"
+lib   = { slow = "build/port_group/views/port_group_ss.lib", typical = "build/port_group/views/port_group_tt.lib", fast = "build/port_group/views/port_group_ff.lib" }
 
 # ----------------------------------------------------------------------------
 # Port budgets in mode shift, and of the scan ports
