@@ -2,7 +2,7 @@
 # switch_core.toml   Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/switch_core.limits.toml"
+include = ["signoff/switch_core.limits.toml", "signoff/switch_core.power.toml"]
 design  = "design.json"
 patience = 4
 
