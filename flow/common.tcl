@@ -909,6 +909,29 @@ proc buffered_source {net} {
   return ""
 }
 
+# Cells that a repair put in the top's MAC buffer band join its fence, so
+# that legalization keeps them beside the pins they serve. Where no band
+# stands this does nothing.
+proc join_band_group {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup mac_band]
+  if {$group eq "NULL"} {
+    return
+  }
+  set band_top [[lindex [[$group getRegion] getBoundaries] 0] yMax]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[[$inst getBBox] yMax] <= $band_top} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "band: $joined cells joined the MAC buffer fence"
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -973,20 +996,112 @@ proc worst_slack_of {kind} {
   return $slack
 }
 
-# Repairs setup and hold on the extracted routed layout, then routes again
-# only the nets whose pins changed or whose cells moved. Returns the number
-# of nets routed again.
-proc eco_timing_round {setup_margin hold_margin} {
-  set before [net_snapshot]
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-  unset_dont_use $::hold_cells
-  repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
-  set_dont_use $::hold_cells
-  detailed_placement
-  set after [net_snapshot]
+# Data pins whose slew misses its limit on the extracted layout, read from
+# the timer's report. Clock pins are left to the tree's own buffers.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  set read 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    incr read
+    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "slew report names $pin, which the layout does not have"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      lappend pins $pin
+    }
+  }
+  if {$read == 0 && [sta::max_slew_violation_count] > 0} {
+    error "[sta::max_slew_violation_count] slew misses, none read from the report"
+  }
+  return [lsort -unique $pins]
+}
 
+# Threshold voltage suffix of a kit cell
+proc cell_flavor {master_name} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master_name -> flavor]} {
+    error "$master_name is no kit cell"
+  }
+  return $flavor
+}
+
+# Makes the driver of each missing data net stronger. A buffer or inverter
+# takes a strong drive of its own flavor, and another cell or a partition
+# pin gets a strong buffer beside it. The routed detours of the strip's nets, not their
+# drivers' place, set these slews, so a stronger driver mends them without
+# the new stages that a repair by wire length adds.
+proc strengthen_slew_drivers {pins} {
+  set block [ord::get_db_block]
+  set changed 0
+  set drivers {}
+  foreach pin $pins {
+    regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if {[$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set driver_box [$iterm getBBox]
+      }
+    }
+    if {$driver eq "" || [$driver getName] in $drivers} {
+      continue
+    }
+    lappend drivers [$driver getName]
+    set master_name [[$driver getMaster] getName]
+    if {[[$driver getMaster] isBlock]} {
+      set flavor SL
+    } else {
+      set flavor [cell_flavor $master_name]
+    }
+    if {[regexp {^BUFx} $master_name]} {
+      set target BUFx12f_ASAP7_75t_$flavor
+    } elseif {[regexp {^INVx} $master_name]} {
+      set target INVx11_ASAP7_75t_$flavor
+    } else {
+      set target ""
+    }
+    if {$target eq $master_name && [$driver getName] eq $inst_name} {
+      puts "eco: [$driver getName] ($master_name) is already strong, [$net getName] kept"
+    } elseif {$target eq $master_name} {
+      # A strong driver that still misses drives a long detour, which a
+      # buffer halfway to the missing pin splits.
+      set load [$block findInst $inst_name]
+      lassign [inst_centre $driver] x1 y1
+      lassign [inst_centre $load] x2 y2
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell [get_lib_cells */$target] \
+        -load_pins [get_pins $pin] \
+        -location [list [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]]
+      incr changed
+    } elseif {$target ne ""} {
+      replace_cell [get_cells [$driver getName]] [get_lib_cells */$target]
+      incr changed
+    } else {
+      set x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+      set y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell [get_lib_cells */BUFx12f_ASAP7_75t_$flavor] \
+        -location [list [microns $x] [microns $y]]
+      incr changed
+    }
+  }
+  return $changed
+}
+
+# Routes again only the nets whose pins changed or whose cells moved since
+# the snapshot. Returns their number.
+proc reroute_changed {before} {
+  set after [net_snapshot]
   set block [ord::get_db_block]
   set touched 0
   dict for {name pins} $after {
@@ -1002,4 +1117,22 @@ proc eco_timing_round {setup_margin hold_margin} {
   }
   global_route -end_incremental -allow_congestion
   return $touched
+}
+
+# Repairs setup and hold on the extracted routed layout, then routes again
+# only the nets whose pins changed or whose cells moved. Returns the number
+# of nets routed again.
+proc eco_timing_round {setup_margin hold_margin {slew_pins {}}} {
+  set before [net_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  unset_dont_use $::hold_cells
+  repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+  set_dont_use $::hold_cells
+  set strengthened [strengthen_slew_drivers $slew_pins]
+  puts "eco: $strengthened drivers strengthened for slew"
+  join_band_group
+  detailed_placement
+  return [reroute_changed $before]
 }

@@ -17,14 +17,21 @@ extract_parasitics -for_timing -ext_model_file $rules
 # corner also reaches the fast one, which errs on the safe side for hold.
 set setup_slack [worst_slack_of max]
 set hold_slack  [worst_slack_of min]
-puts "eco: extracted setup slack $setup_slack ps, hold slack $hold_slack ps"
+set slew_pins   [slew_violators]
+puts "eco: extracted setup slack $setup_slack ps, hold slack $hold_slack ps, [llength $slew_pins] slew misses"
 
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set touched [eco_timing_round $eco_setup_margin $hold_margin]
+if {$setup_slack < 0 || $hold_slack < 0 || [llength $slew_pins] > 0} {
+  set touched [eco_timing_round $eco_setup_margin $hold_margin $slew_pins]
   puts "eco: $touched nets routed again"
 
+  # A call that stops with violations left is continued from its wires
   set drc_report [file join $report_dir eco_drc.rpt]
-  detailed_route -output_drc $drc_report -verbose 1
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    detailed_route -output_drc $drc_report -verbose 1
+    if {[detailed_route_drc_count $drc_report] == 0} {
+      break
+    }
+  }
   require_clean_route $drc_report
   filler_placement $filler_cells
   global_connect

@@ -66,7 +66,9 @@ set clock_buffers       {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_7
 set clock_max_skew      40
 set clock_cluster_size  64
 set clock_cluster_span  60
-set sram_clock_buffer   BUFx4_ASAP7_75t_L
+# An SRAM's clock pin loads 25 fF, on which a BUFx4 gave 85 ps against the
+# grade's 60 ps clock transition.
+set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_offset   2.5
 set hold_margin         8
 # Setup slack that the last repair on the routed layout aims for

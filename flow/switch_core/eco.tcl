@@ -19,11 +19,11 @@ extract_parasitics -for_timing -ext_model_file $rules
 # the slow and fast corners did not show.
 set setup_slack [worst_slack_of max]
 set hold_slack  [worst_slack_of min]
-puts "eco: extracted setup slack $setup_slack ps, hold slack $hold_slack ps"
-puts "eco: [sta::max_slew_violation_count] slew misses, left to the placed stages' margin"
+set slew_pins   [slew_violators]
+puts "eco: extracted setup slack $setup_slack ps, hold slack $hold_slack ps, [llength $slew_pins] slew misses"
 
-if {$setup_slack < 0 || $hold_slack < 0} {
-  set touched [eco_timing_round $eco_setup_margin $hold_margin]
+if {$setup_slack < 0 || $hold_slack < 0 || [llength $slew_pins] > 0} {
+  set touched [eco_timing_round $eco_setup_margin $hold_margin $slew_pins]
   puts "eco: $touched nets routed again"
 
   # A call that stops with violations left is continued from its wires
