@@ -406,19 +406,25 @@ bench-run:
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
-.PHONY: test ci signoff signoff-port_group signoff-switch_core own-checks
+.PHONY: test test-port_group test-switch_core ci signoff signoff-port_group signoff-switch_core own-checks
+# The top's mutants take most of the time, so the partition's runs and the
+# layout checks go beside them.
 test:
 	python3 -m pytest -q tests
-	signoff run signoff/port_group.toml --only lock,design,bench,mutants
+	$(MAKE) -j 3 -O test-switch_core test-port_group ci
+
+test-switch_core:
 	signoff run signoff/switch_core.toml --only lock,design,bench,mutants
+
+test-port_group:
+	signoff run signoff/port_group.toml --only lock,design,bench,mutants
 	$(MAKE) pin-order
-	$(MAKE) ci
 
 ci:
-	$(MAKE) LEVEL=port_group synth equivalence-placed check-modes check-layout check-layout-bad \
+	$(MAKE) -j 1 LEVEL=port_group synth equivalence-placed check-modes check-layout check-layout-bad \
 	  early-placed
-	$(MAKE) LEVEL=switch_core synth early-synth
-	$(MAKE) reset-x
+	$(MAKE) -j 1 LEVEL=switch_core synth early-synth
+	$(MAKE) -j 1 reset-x
 
 # Both levels are built to GDS first. Each level is then judged even where
 # the other fails, and the project's own checks follow.
