@@ -996,10 +996,18 @@ proc worst_slack_of {kind} {
   return $slack
 }
 
-# Data pins whose slew misses its limit on the extracted layout, read from
-# the timer's report. Clock pins are left to the tree's own buffers.
-proc slew_violators {} {
+# Data pins whose slew misses its limit on the extracted layout, or the
+# tighter target given, read from the timer's report. Clock pins are left
+# to the tree's own buffers.
+proc slew_violators {{target ""}} {
+  if {$target ne ""} {
+    set_max_transition $target [current_design]
+  }
   with_output_to_variable text {report_check_types -max_slew -violators}
+  set count [sta::max_slew_violation_count]
+  if {$target ne ""} {
+    read_constraints
+  }
   set pins {}
   set read 0
   foreach line [split $text "\n"] {
@@ -1019,8 +1027,8 @@ proc slew_violators {} {
       lappend pins $pin
     }
   }
-  if {$read == 0 && [sta::max_slew_violation_count] > 0} {
-    error "[sta::max_slew_violation_count] slew misses, none read from the report"
+  if {$read == 0 && $count > 0} {
+    error "$count slew misses, none read from the report"
   }
   return [lsort -unique $pins]
 }
@@ -1135,4 +1143,35 @@ proc eco_timing_round {setup_margin hold_margin {slew_pins {}}} {
   join_band_group
   detailed_placement
   return [reroute_changed $before]
+}
+
+# A round on slews alone, for the misses that the new routes of a timing
+# round bring
+proc eco_slew_round {slew_pins} {
+  set before [net_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  set strengthened [strengthen_slew_drivers $slew_pins]
+  puts "eco: $strengthened drivers strengthened for slew"
+  join_band_group
+  detailed_placement
+  return [reroute_changed $before]
+}
+
+# Detailed routing of an ECO's changed nets, then fill and checks. A call
+# that stops with violations left is continued from its wires.
+proc finish_eco_route {report_dir} {
+  set drc_report [file join $report_dir eco_drc.rpt]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    detailed_route -output_drc $drc_report -verbose 1
+    if {[detailed_route_drc_count $drc_report] == 0} {
+      break
+    }
+  }
+  require_clean_route $drc_report
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+  check_supplies on
+  check_antennas
 }

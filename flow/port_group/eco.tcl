@@ -17,27 +17,27 @@ extract_parasitics -for_timing -ext_model_file $rules
 # corner also reaches the fast one, which errs on the safe side for hold.
 set setup_slack [worst_slack_of max]
 set hold_slack  [worst_slack_of min]
-set slew_pins   [slew_violators]
-puts "eco: extracted setup slack $setup_slack ps, hold slack $hold_slack ps, [llength $slew_pins] slew misses"
+set slew_misses [llength [slew_violators]]
+puts "eco: extracted setup slack $setup_slack ps, hold slack $hold_slack ps, $slew_misses slew misses"
 
-if {$setup_slack < 0 || $hold_slack < 0 || [llength $slew_pins] > 0} {
-  set touched [eco_timing_round $eco_setup_margin $hold_margin $slew_pins]
+# Drivers are strengthened below a target under the limit, so that nets
+# near it stay under once their neighbours are routed again. Each round's
+# new routes can bring a few misses of their own, so slews get more rounds.
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
+  set touched [eco_timing_round $eco_setup_margin $hold_margin [slew_violators $eco_slew_target]]
   puts "eco: $touched nets routed again"
-
-  # A call that stops with violations left is continued from its wires
-  set drc_report [file join $report_dir eco_drc.rpt]
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    detailed_route -output_drc $drc_report -verbose 1
-    if {[detailed_route_drc_count $drc_report] == 0} {
+  finish_eco_route $report_dir
+  for {set round 2} {$round <= $eco_rounds} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    set slew_misses [llength [slew_violators]]
+    puts "eco: round $round, $slew_misses slew misses"
+    if {$slew_misses == 0} {
       break
     }
+    set touched [eco_slew_round [slew_violators $eco_slew_target]]
+    puts "eco: $touched nets routed again"
+    finish_eco_route $report_dir
   }
-  require_clean_route $drc_report
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
-  check_supplies on
-  check_antennas
 } else {
   puts "eco: nothing to repair"
 }

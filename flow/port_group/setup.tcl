@@ -73,6 +73,9 @@ set sram_clock_offset   2.5
 set hold_margin         8
 # Setup slack that the last repair on the routed layout aims for
 set eco_setup_margin    3
+# Slew in ps below which the ECO leaves a data net's driver, and its rounds
+set eco_slew_target     115
+set eco_rounds          5
 # Percent of the 120 ps limit kept free, since sign-off extraction reads
 # a few nets slower than the router's estimate
 set slew_margin         10
