@@ -267,8 +267,9 @@ needs a lockup latch.
 -----------
 
 The die is twice as wide as it is tall. The four partitions stand side by side
-along the south edge, ``u_port_group0`` at the west, each with its south edge
-on the MAC pins. The top's own logic fills a strip along the north edge. Above
+along the south edge, ``u_port_group0`` at the west, each above a band of
+rows that holds one buffer for every MAC pin. The top's own logic fills a
+strip along the north edge. Above
 each partition the strip holds that partition's four output arbiters and
 crossbar outputs. The policer, the table banks, the register block and the
 AXI4-Lite slave sit at the centre of the strip, under the AXI4-Lite pins.
@@ -286,6 +287,7 @@ Strip height           82 um               Wires at the centre cut (6.2)
 Channel width          8 um                At most 12 um allowed
 Partition outline      about 141 x 204 um  4 w + 3 x 8 = 2 (h + 8 + 82)
 Die outline            about 588 x 294 um  Four partitions, channels and strip
+MAC buffer band        4.32 um             16 rows, one BUFx2 per MAC pin
 =====================  ==================  ========================================
 
 The mean cell area of 0.18 um2 lies between the kit's two-input NAND (0.09 um2)
@@ -294,6 +296,13 @@ partitions and three channels) twice its height (one partition, one channel and
 the strip), with w times h equal to the partition core. These figures are derived
 again from the first placed netlists of both levels and are frozen at RTL
 freeze.
+
+The MAC buffer band lies between the die's south edge and the partitions, and
+the same margin is kept at the west and east edges, so the die stays at 2:1
+and the strip keeps its height. The band's rows are fenced for the MAC
+buffers alone. The M5 straps that would stand on a MAC pin's track are left
+out of the band, and its rails are fed from the straps between the ports'
+lanes and in the channels.
 
 6.2 Top strip
 -------------
@@ -356,7 +365,7 @@ switch_core  South  1,264  M5      MAC receive and transmit, port 0 at the west
 switch_core  North  133    M5      AXI4-Lite (106), clocks and resets, scan, at the
                                    centre
 port_group   South  316    M5      MAC pins of its four ports, each directly above
-                                   its die pin
+                                   its die pin and its buffer
 port_group   North  785    M3, M5  Top-facing ports of section 2, clock, resets
                                    and scan
 ===========  =====  =====  ======  ================================================

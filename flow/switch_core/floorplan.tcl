@@ -60,9 +60,12 @@ foreach name $partitions {
 # held only their registers pulled them away from the arbiter's loop logic at
 # the centre and lengthened the loop.
 
-# The top's cells belong in the strip, so rows below it are removed.
+# The top's cells belong in the strip and the MAC buffers in the band below
+# the partitions, so the rows between them are removed.
+set band_top [expr {$die_edge - $mac_band_gap}]
 foreach row [[ord::get_db_block] getRows] {
-  if {[microns [[$row getBBox] yMin]] < $strip_bottom} {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] < $strip_bottom && [microns [$box yMax]] > $band_top + 0.001} {
     odb::dbRow_destroy $row
   }
 }

@@ -51,6 +51,71 @@ add_pdn_connect -grid banks -layers {M4 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
+# MAC buffer band
+# ----------------------------------------------------------------------------
+
+# An M5 strap in the band on a MAC pin's track leaves the pin no way in, so
+# those pieces and the vias and pads on them are removed. The band's rails
+# are fed by the straps left between the ports and in the channels.
+set mac_x {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match mac_* [$bterm getName]]} {
+    set box [$bterm getBBox]
+    lappend mac_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+
+set cleared {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [microns [$box yMax]] > $die_edge} {
+        continue
+      }
+      set x1 [microns [$box xMin]]
+      set x2 [microns [$box xMax]]
+      foreach x $mac_x {
+        if {$x > $x1 - $mac_strap_clearance && $x < $x2 + $mac_strap_clearance} {
+          lappend cleared [list $x1 [microns [$box yMin]] $x2 [microns [$box yMax]]]
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+
+set via_count 0
+foreach net_name {VDD VSS} {
+  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M1"} {
+          continue
+        }
+      } elseif {[[$box getTechLayer] getName] ni {M3 M4}} {
+        continue
+      }
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      foreach piece $cleared {
+        lassign $piece x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          odb::dbSBox_destroy $box
+          incr via_count
+          break
+        }
+      }
+    }
+  }
+}
+puts "band: [llength $cleared] M5 strap pieces and $via_count vias and pads removed beside MAC pins"
+
+# ----------------------------------------------------------------------------
 # Bump feed points
 # ----------------------------------------------------------------------------
 

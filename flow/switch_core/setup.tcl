@@ -22,13 +22,20 @@ file mkdir $build_dir
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set partitions      {u_port_group0 u_port_group1 u_port_group2 u_port_group3}
-set x_grid          0.432
-set row_height      0.27
-set die_edge        1.08
-set core_margin     1.08
-set channel         7.776
-set partition_halo  1.08
+set partitions          {u_port_group0 u_port_group1 u_port_group2 u_port_group3}
+set x_grid              0.432
+set row_height          0.27
+set core_margin         1.08
+# The MAC ports' buffers stand in a band of rows between the die's south
+# edge and the partitions. The same margin on the west and east edges keeps
+# the outline at 2:1 without taking height from the strip.
+set mac_band_height     4.32
+set mac_band_gap        0.54
+set die_edge            [expr {$core_margin + $mac_band_height}]
+set mac_buffer_cell     BUFx2_ASAP7_75t_R
+set mac_strap_clearance 0.3
+set channel             7.776
+set partition_halo      1.08
 
 # Strip height from the wires that cross its centre cut east to west. Only
 # M4 and M6 are counted (M2 serves the cells): 20.8 + 15.6 tracks per um,
@@ -66,7 +73,9 @@ set clock_buffers       {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_7
 set clock_max_skew      40
 set clock_cluster_size  64
 set clock_cluster_span  60
-set sram_clock_buffer   BUFx4_ASAP7_75t_L
+# An SRAM's clock pin loads 25 fF, on which a BUFx4 gave 85 ps against the
+# grade's 60 ps clock transition.
+set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
 set sram_clock_offset   2.5
 set hold_margin         8
 # Percent of the 120 ps limit kept free, since sign-off extraction read
@@ -76,6 +85,9 @@ set hold_margin         8
 set slew_margin         20
 # Setup slack that the last repair on the routed layout aims for
 set eco_setup_margin    3
+# Slew in ps below which the ECO leaves a data net's driver, and its rounds
+set eco_slew_target     115
+set eco_rounds          5
 # The partition's mean clock arrival at its registers, written with its
 # slow view
 source [require_file [file join $partition_views port_group_insertion.tcl]]
