@@ -165,6 +165,7 @@ for {set step 0} {$step < $axil_delay_limit} {incr step} {
 }
 puts "axil_clk: $delay_cells delay cells at the root"
 global_connect
+join_band_group
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -181,6 +182,7 @@ set_dont_use $hold_cells
 # Hold buffers on long nets can push a slew over the limit again
 repair_design -slew_margin $slew_margin
 global_connect
+join_band_group
 detailed_placement
 check_placement -verbose
 check_supplies on

@@ -30,6 +30,7 @@ file mkdir $report_dir
 set congestion_file [file join $report_dir congestion.rpt]
 file delete -force $congestion_file
 global_route -start_incremental
+join_band_group
 detailed_placement
 tee -file [file join $report_dir global_route.log] \
   [list global_route -end_incremental -verbose -allow_congestion -congestion_report_file $congestion_file]
