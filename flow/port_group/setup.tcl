@@ -67,8 +67,9 @@ set clock_max_skew      40
 set clock_cluster_size  64
 set clock_cluster_span  60
 # An SRAM's clock pin loads 25 fF, on which a BUFx4 gave 85 ps against the
-# grade's 60 ps clock transition.
-set sram_clock_buffer   BUFx12f_ASAP7_75t_SL
+# grade's 60 ps clock transition. A BUFx12f loaded the leaf's parent net
+# enough to cost the top-facing inputs 5 ps of setup.
+set sram_clock_buffer   BUFx6f_ASAP7_75t_SL
 set sram_clock_offset   2.5
 set hold_margin         8
 # Setup slack that the last repair on the routed layout aims for
