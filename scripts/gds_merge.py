@@ -66,7 +66,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(arguments.output)
+    # Without timestamps the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.output, options)
     instances = sum(1 for _ in top.each_inst())
     print(f"gds_merge: {arguments.output}, top {arguments.top}, {instances} instances, "
           f"{len(list(top.called_cells()))} cells")

@@ -76,7 +76,7 @@ set hold_margin         8
 set eco_setup_margin    3
 # Slew in ps below which the ECO leaves a data net's driver, and its rounds
 set eco_slew_target     115
-set eco_rounds          5
+set eco_rounds          3
 # Percent of the 120 ps limit kept free, since sign-off extraction reads
 # a few nets slower than the router's estimate
 set slew_margin         10

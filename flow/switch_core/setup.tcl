@@ -87,7 +87,7 @@ set slew_margin         20
 set eco_setup_margin    3
 # Slew in ps below which the ECO leaves a data net's driver, and its rounds
 set eco_slew_target     115
-set eco_rounds          5
+set eco_rounds          3
 # The partition's mean clock arrival at its registers, written with its
 # slow view
 source [require_file [file join $partition_views port_group_insertion.tcl]]
