@@ -411,7 +411,7 @@ bench-run:
 # layout checks go beside them.
 test:
 	python3 -m pytest -q tests
-	$(MAKE) -j 3 -O test-switch_core test-port_group ci
+	$(MAKE) -j 3 --output-sync=line test-switch_core test-port_group ci
 
 test-switch_core:
 	signoff run signoff/switch_core.toml --only lock,design,bench,mutants

@@ -1159,33 +1159,14 @@ proc eco_slew_round {slew_pins} {
 }
 
 # Detailed routing of an ECO's changed nets, then fill and checks. A call
-# that stops with violations left is continued after the wires of every
-# signal net in them are taken away, since continuing from the same wires
-# left 108 violations three times over.
+# that stops with violations left is continued from its wires.
 proc finish_eco_route {report_dir} {
   set drc_report [file join $report_dir eco_drc.rpt]
-  set block [ord::get_db_block]
   for {set pass 1} {$pass <= 4} {incr pass} {
     detailed_route -output_drc $drc_report -verbose 1
     if {[detailed_route_drc_count $drc_report] == 0} {
       break
     }
-    set handle [open $drc_report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
-    close $handle
-    set cleared 0
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    puts "eco: wires of $cleared nets in the router's violations taken away"
   }
   require_clean_route $drc_report
   filler_placement $::filler_cells

@@ -85,9 +85,11 @@ set hold_margin         8
 set slew_margin         20
 # Setup slack that the last repair on the routed layout aims for
 set eco_setup_margin    3
-# Slew in ps below which the ECO leaves a data net's driver, and its rounds
+# Slew in ps below which the ECO leaves a data net's driver, and its rounds.
+# The top's later rounds left the router unable to close the strip's south
+# edge, so it takes one.
 set eco_slew_target     115
-set eco_rounds          3
+set eco_rounds          1
 # The partition's mean clock arrival at its registers, written with its
 # slow view
 source [require_file [file join $partition_views port_group_insertion.tcl]]
