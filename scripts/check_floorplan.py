@@ -473,7 +473,7 @@ def check_layers(report, design, level, settings):
                 f"{' '.join(sorted(design.supply_layers))} (limit {supply})")
 
 
-def check_outline(report, design, macros):
+def check_outline(report, design, macros, band_top):
     llx, lly, urx, ury = design.die
     ratio = (urx - llx) / (ury - lly)
     report.item("outline 2:1", abs(ratio - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
@@ -485,7 +485,8 @@ def check_outline(report, design, macros):
             return
         boxes.append(footprint(design, macros, name))
     order_ok = all(b[0] > a[0] for a, b in zip(boxes, boxes[1:]))
-    south_ok = all(b[1] - lly < 2.0 for b in boxes)
+    # The partitions stand on the MAC buffer band, if there is one
+    south_ok = all(b[1] - lly < band_top + 2.0 for b in boxes)
     report.item("partitions west to east on south", order_ok and south_ok,
                 f"x {' '.join(f'{b[0]:.1f}' for b in boxes)}, y {min(b[1] for b in boxes):.2f}")
     channels = [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
@@ -536,7 +537,8 @@ def main():
         check_partition_pins(report, design, order_rows)
     else:
         check_top_pins(report, design, macros, order_rows)
-        check_outline(report, design, macros)
+        band_top = float(settings.get("core_margin", "0")) + float(settings.get("mac_band_height", "0"))
+        check_outline(report, design, macros, band_top)
     check_orientation(report, design, macros, args.level, settings)
     check_scan(report, design, macros, args.level, settings)
     check_layers(report, design, args.level, settings)
