@@ -317,3 +317,38 @@ the table below.
      - ``+test=police`` (credits 2^20 - 3,000 ticks behind and ahead in each
        bank, refreshed or left alone over two idle rounds), ``+test=wrap``
        (links silent across 2^20 and 2^21 ticks, run by hand).
+
+4. Findings of the sign-off runs
+================================
+
+The whole sign-off runs of both levels showed two faults of the
+implementation that no review case had named. They are given in the table
+below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R23
+     - The 1,264 MAC ports meet the partitions' pins with no buffer at the
+       top, since each die pin stands right below its partition pin and the
+       partitions start at the core's edge. A MAC array's load and wire then
+       reach the partition's input buffer and output driver directly.
+     - Medium
+     - A band of 16 rows below the partitions holds one buffer for each MAC
+       pin in a fence of its own, and the die grows at its south, west and
+       east edges to stay at 2:1 (specification 6.1).
+     - Sign-off's electrical check of the top (port buffers), run TR10.
+   * - R24
+     - Each SRAM's clock pin loads 25 fF, on which the BUFx4 beside it gave
+       85 ps of transition against the grade's 60 ps for clock paths. Sign-off
+       passed it, but the SRAM's clock edge was slower than the grade allows.
+     - Low
+     - A BUFx6f in the partition and a BUFx12f at the top drive the SRAM
+       clock pins.
+     - The flow's routed reports of both levels, runs PR13 and TR10.
