@@ -8,7 +8,8 @@ Amsonia-SWC implementation runs
 
 Each run that decided something is listed in the table below, with its record.
 Slack is setup slack at SS with the long-life grade; before a clock tree the
-clocks are ideal. A dash means the stage did not produce the figure.
+clocks are ideal. A dash means the stage did not produce the figure. TR9's
+figures are the flow's own extraction after a trial ECO of three slew rounds.
 
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
 Run   Commit        Level        Stage reached    WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Record
@@ -24,4 +25,9 @@ PR7   38c1409       port_group   sign-off         +3.3      0         +5.3      
 PR10  58df573       port_group   sign-off         +3.8      0         +8.0      0         0      58,334       r2_first_signoff.rst
 TR7   80e1a1c       switch_core  sign-off         +8.3      0         -32.0     0         --     --           r2_first_signoff.rst
 TR8   c1170f0       switch_core  sign-off         +23.0     0         +8.9      0         --     73,814       r2_first_signoff.rst
+PR12  ce39f18       port_group   sign-off         -0.9      -1.0      +3.2      0         0      --           r3_band_and_signoff.rst
+PR13  0743a5f       port_group   sign-off         +1.8      0         +9.1      0         0      59,798       r3_band_and_signoff.rst
+PR14  76f305d       port_group   sign-off         +1.8      0         +9.1      0         0      59,798       r3_band_and_signoff.rst
+TR9   d7f7d98       switch_core  ECO (trial)      +12.5     0         +11.0     0         --     --           r3_band_and_signoff.rst
+TR10  8c2d7a7       switch_core  sign-off         +19.3     0         +10.2     0         0      76,187       r3_band_and_signoff.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
