@@ -76,7 +76,11 @@ foreach row [[ord::get_db_block] getRows] {
 
 # Four banks in a row at the centre of the strip, in back-to-back pairs. The
 # inner two face the policer in the gap between the pairs, the outer two face
-# the crossbar and arbiters on either side.
+# the crossbar and arbiters on either side. They stand against the strip's
+# north edge, as the specification's floorplan (6.2) plans, so that the
+# 40 um below them keep M4. Halfway up, they left an 18 um band between
+# their south edge and the partitions' pins, where the nets that pass under
+# them routed up to five times their span and broke the slew limit (run TR10).
 set banks [lsort -dictionary [lmap inst [macros_of fakeram_256x64] {$inst getName}]]
 if {[llength $banks] != 4} {
   error "[llength $banks] table banks found, four expected"
@@ -88,7 +92,7 @@ set centre [expr {$die_width / 2}]
 # The banks' M4 pins meet the M4 tracks (0.048 um) only where the origin
 # lies on that pitch in y, so the origin takes the rows' and the tracks'
 # common grid of 2.16 um.
-set bank_y [snap_down [expr {$strip_bottom + ($strip_height - $bank_height) / 2}] 2.16]
+set bank_y [snap_down [expr {$strip_bottom + $strip_height - $bank_height}] 2.16]
 # Side by side, two banks' M4 obstructions stood 20 nm apart, under the
 # kit's spacing, so each pair is parted by half a micron.
 set bank_pitch [snap_up [expr {$bank_width + $bank_spacing}] 0.054]
