@@ -243,7 +243,9 @@ one-grant-ahead rule and the floorplan of specification section 6.
        planning figure. The strip grows to 106 um if the route overflows
        there (specification 6.2).
      - First global route of the top (run P2) and every later one, run TR8
-       among them: no overflow across the bank row.
+       among them: no overflow across the bank row. Up to run TR10 the
+       layout placed the banks halfway up the strip, not at its north edge;
+       that fault is R25. From run TR11 they stand at the north edge.
 
 3. Findings of the second review
 ================================
@@ -321,7 +323,7 @@ the table below.
 4. Findings of the sign-off runs
 ================================
 
-The whole sign-off runs of both levels showed two faults of the
+The whole sign-off runs of both levels showed three faults of the
 implementation that no review case had named. They are given in the table
 below with their fixes.
 
@@ -352,3 +354,13 @@ below with their fixes.
      - A BUFx6f in the partition and a BUFx12f at the top drive the SRAM
        clock pins.
      - The flow's routed reports of both levels, runs PR13 and TR10.
+   * - R25
+     - The top's floorplan placed the table banks halfway up the strip, not
+       at its north edge as specification 6.2 plans. Their south edge then
+       stood 18 um above the partitions' north pins, and nets that passed
+       under them routed up to five times their span: 17 pins at SS over the
+       120 ps slew limit in run TR10, worst 221.2 ps.
+     - Medium
+     - The banks stand against the strip's north edge (800a994).
+     - Sign-off's electrical check of the top, run TR11: no slew over the
+       limit at any corner.

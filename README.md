@@ -10,7 +10,7 @@ AXI4-Lite slave holds the configuration, the table and the drop counters. The
 design has two levels: the partition `port_group` (four ports, placed four
 times) and the top `switch_core`, with 52 SRAMs in all.
 
-![Top level after routing, run TR10](runs/pictures/switch_core_routed.png)
+![Top level after routing, run TR11](runs/pictures/switch_core_routed.png)
 
 ## Targets and results
 
@@ -29,33 +29,35 @@ power is an estimate. Run records are in runs/.
 | Partition hold slack, routed | no negative slack | +9.1 ps worst | PR14, 76f305d |
 | Partition static drop | at most 0.6% | 0.20% (estimate) | PR14, 76f305d |
 | Partition power, workload at TT | none set | 84.2 mW (estimate) | PR14, 76f305d |
-| Top sign-off, every check | SIGNOFF PASS | FAIL: slews, and two stale pending rows; power and drop open | TR10, 8c2d7a7 |
-| Top setup slack, routed | no negative slack | +19.3 ps at SS (+207 TT, +283 FF) | TR10, 8c2d7a7 |
-| Top hold slack, routed | no negative slack | +10.2 ps worst (FF) | TR10, 8c2d7a7 |
-| Top slew limit | 120 ps | 17 pins over at SS, worst 221.2 ps | TR10, 8c2d7a7 |
-| Top MAC port buffers | every port | all 1,264 buffered | TR10, 8c2d7a7 |
-| Top DRC (410 of 2,048 windows, as drawn by the command), LVS, routing | sign-off | pass | TR10, 8c2d7a7 |
-| Top static drop (flow's own analysis at the bump points, estimate) | at most 1.4% per rail | 0.79% VDD, 0.91% VSS | TR10, 8c2d7a7 |
-| Top equivalence, gate-level runs, crossings, clocks, grid, macros, placement | sign-off | pass | TR10, 8c2d7a7 |
-| Top cells (plan 17,000) | 34,000 x 1.5 | 49,752 logic, 76,187 placed | TR10, 8c2d7a7 |
+| Top sign-off, every check | SIGNOFF PASS | OPEN: 27 checks pass; power and drop open (locked limit misstates the top) | TR11, 762c8f7 |
+| Top setup slack, routed | no negative slack | +17.7 ps at SS (+200.6 TT, +275.4 FF) | TR11, 762c8f7 |
+| Top hold slack, routed | no negative slack | +7.1 ps worst (FF) | TR11, 762c8f7 |
+| Top slew limit | 120 ps | none over, worst 95.3 ps at SS | TR11, 762c8f7 |
+| Top MAC port buffers | every port | all 1,264 buffered | TR11, 762c8f7 |
+| Top DRC (410 of 2,048 windows, as drawn by the command), LVS, routing | sign-off | pass | TR11, 762c8f7 |
+| Top static drop (flow's own analysis at the bump points, estimate) | at most 1.4% per rail | 0.86% VDD, 0.99% VSS | TR11, 800a994 |
+| Top equivalence, gate-level runs, crossings, clocks, grid, macros, placement | sign-off | pass | TR11, 762c8f7 |
+| Top cells (plan 17,000) | 34,000 x 1.5 | 50,056 synthesised, 73,851 placed | TR11, 762c8f7 |
 | Partition utilization (outline sized at 53%) | 53% | 61.0% after scan, tree and repair | PR14, 76f305d |
-| Outline | 2:1 | 632.448 x 316.170 um | TR10, 8c2d7a7 |
-| Top channels | at most 12 um | 7.78 um | TR10, 8c2d7a7 |
-| SLVT share of cells, partition and top | at most 28% | 7.2% of 59,798, 15.4% of 76,187 routed cells | PR14 76f305d, TR10 8c2d7a7 |
+| Outline | 2:1 | 632.448 x 316.170 um | TR11, 762c8f7 |
+| Top channels | at most 12 um | 7.78 um | TR11, 762c8f7 |
+| SLVT share of cells, partition and top | at most 28% | 7.2% of 59,798, 16.3% of 73,851 routed cells | PR14 76f305d, TR11 762c8f7 |
 | Partition cells (plan 22,000, DESC_DEPTH 4) | 44,000 x 1.5 | 39,910 logic, 59,798 placed | PR14, 76f305d |
-| Clock wire on trunk layers (partition, top) | all, pin access aside | 99.9% (1 miss, 1.83 um), 99.3% (10 misses) | own report on PR14 and TR10 layouts, 8c2d7a7 |
-| Scan shift through every chain (partition, top) | every chain | 2 of 2, 11 of 11 | own check on PR14 and TR10 layouts, 8c2d7a7 |
+| Clock wire on trunk layers (partition, top) | all, pin access aside | partition 1 miss (1.83 um); top 19 misses (longest 27.3 um) | own report on PR14 and TR11 layouts, 762c8f7 |
+| Scan shift through every chain (partition, top) | every chain | 2 of 2, 11 of 11 | own check on PR14 and TR11 layouts, 762c8f7 |
 | Four-state reset run, control outputs known | all | all, both levels | own check at RTL freeze |
-| Mutants caught, top | 85% all, 70% control | 96.7%, 90.0% (survivors 16, 92, 101) | TR10, 8c2d7a7 |
+| Mutants caught, top | 85% all, 70% control | 96.7%, 90.0% (survivors 16, 92, 101) | TR11, 762c8f7 |
 | Mutants caught, partition | 85% all, 70% control | 93.3%, 85.0% (survivors 2, 18, 99, 105, 108) | PR14, 76f305d |
-| Coverage, top (lines, branches) | 90% | 99.3%, 98.3% | TR10, 8c2d7a7 |
+| Coverage, top (lines, branches) | 90% | 99.3%, 98.3% | TR11, 762c8f7 |
 | Coverage, partition (lines, branches) | 90% | 99.5%, 99.1% | PR14, 76f305d |
-| Flat timing across the hierarchy | no negative slack | pass: setup +19.3 ps (top), +2.1 ps (crossing), +39.6 ps (partition) at SS; hold +9.1 ps worst at FF | own script on TR10 and PR14 sign-off parasitics, 8c2d7a7 |
+| Flat timing across the hierarchy | no negative slack | FAIL: 3 MAC input paths into u_port_group1 at SS, worst -8.1 ps; setup +25.9 ps (top), +39.6 ps (partition); hold +7.1 ps worst at FF | own script on TR11 and PR14 sign-off parasitics, 762c8f7 |
 
 ## Status
 
 The partition is signed off: run PR14 passes every check of a whole
-sign-off run (SIGNOFF PASS). The top is not signed off.
+sign-off run (SIGNOFF PASS). The top is not signed off: its whole run TR11
+passes every check that runs (27) and ends OPEN on power and drop, which the
+locked limits stop at the top.
 
 Closed: the specification, interface, integration notes and design review
 (doc/), the reference model and its tests, the self-checking testbench (twelve
@@ -63,13 +65,17 @@ runs at both levels, all passing at RTL and gate level), the full-size RTL of
 both levels, and the partition's sign-off. Both levels route to GDS with no
 router violation, through an ECO stage that repairs timing and slews on the
 extracted routed layout. The top's MAC ports are buffered in a fenced band of
-rows below the partitions (R23), and the SRAM clock pins are driven within
-the grade's 60 ps at both levels (R24). The top's whole sign-off run TR10
-passes equivalence, the bench and gate-level runs, coverage, mutants,
-crossings, placement, grid, parasitics, setup and hold in both modes at every
-corner, LVS, routing, clocks and DRC on the 410 windows that the command
-draws. Both levels' hand-off sets (`make handoff-only` at each level) were
-built from these layouts and read back.
+rows below the partitions (R23), the SRAM clock pins are driven within the
+grade's 60 ps at both levels (R24), and the table banks stand at the strip's
+north edge as the floorplan section plans (R25), which took the top's last
+slew misses away (the flow's routed report of TR11 lists no slew violator,
+clock or data; TR10's read one clock-tree pin at 72.6 ps). The top's whole sign-off run TR11 passes equivalence, the
+bench and gate-level runs, coverage, mutants, crossings, placement, grid,
+parasitics, electrical, setup and hold in both modes at every corner, LVS,
+routing, clocks and DRC on the 410 windows that the command draws. Both
+levels' hand-off sets (`make handoff-only` at each level) were built and
+read back on the PR14 and TR10 layouts; on TR11's the top's set fails its
+own read-back at TT (below).
 
 RTL freeze: the RTL is frozen at 58df573; nothing in the RTL has changed since.
 The die was 623.808 x 311.850 um at freeze and is now 632.448 x 316.170 um,
@@ -83,24 +89,29 @@ Open, each with its figure in signoff/pending or below:
 - The top's power and drop checks stop on a locked SRAM power that names
   fakeram_256x128 for the top, where no such macro stands (all 48 are in the
   partitions). The limits misstate the top; the partition's run and the flow's
-  own drop analysis stand in (0.79% on VDD and 0.91% on VSS in run TR10,
+  own drop analysis stand in (0.86% on VDD and 0.99% on VSS in run TR11,
   estimate).
-- 17 pins at SS (9 at TT, 7 at FF) exceed the 120 ps slew limit on
-  sign-off's extraction, worst 221.2 ps, on nets at the strip's south edge
-  near the die's centre that route far around crowded partition pins. The
-  ECO's slew round took the flow's count from 104 to 25; further rounds left
-  the router unable to close that area.
-- The top's run ends in FAIL on two further items that are no misses: the
-  pending rows for its DRC and its MAC port buffers were written before the
-  run, both checks passed, and a row with nothing under it fails its check.
-  Both rows are now removed; no run with the cleaned list has been made.
-- The flow's routed report of the top reads one clock-tree pin
-  (clkbuf_5_1_0_clk/A) at 72.6 ps against the grade's 60 ps for clock paths.
-  Sign-off's clock check passes (clock slew 38.4 ps at the registers).
-- The clock-trunk report finds short pieces off the trunk layers: 1 in the
-  partition (1.83 um on M4 at the root), 10 at the top (the longest 10.1 um;
-  four of them are trunk nets with no wire beyond pin access, which the
-  report counts as misses).
+- Flat timing across the hierarchy fails at SS on three MAC input paths
+  into `u_port_group1` (worst -8.1 ps, mac_tx_tready[4] to an egress
+  queue count), which the top's own sign-off passes at +17.7 ps through the
+  partition's timing view. The top hangs the four partition clock pins on
+  tree nets that arrive at 162.6, 145.0, 151.1 and 162.9 ps, so partition 1
+  captures about 10 ps before the partitions' mean, and the partition's own
+  margin on these paths is +1.8 ps (runs/r4_bank_row.rst). Balancing the
+  partition clock pins and more margin inside the partition are not done.
+- The top's hand-off read-back on TR11 stops at TT: the view's clock tree
+  paths reach 315.8 ps from the clock port, beyond the top's latest register
+  at 306.3 ps (at SS they lie inside, 333.8 to 399.1 against 116.7 to
+  405.6 ps). The late paths are those into partitions 0 and 3, whose clock
+  pins hang late (above). The check compares the view with the top's own
+  registers only and leaves the partitions' registers out, which is a
+  weakness of the check as well; neither was changed.
+- The clock-trunk report finds pieces off the trunk layers: 1 in the
+  partition (1.83 um on M4 at the root), 19 at the top (the longest 27.3 um;
+  seven are axil_clk delay-cell nets whose cells were legalised side by side
+  at the bank row's edges, with no wire beyond pin access). A trial that
+  stepped those cells south cut the misses to 9 and cost 9.6 ps of setup, so
+  it was not taken.
 - The partition's utilization is 61.0% after scan, tree and repair against
   the 53% at which its outline was sized; the floorplan check, which judges
   the placed netlist, passes.
