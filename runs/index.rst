@@ -10,7 +10,7 @@ Each run that decided something is listed in the table below, with its record.
 Slack is setup slack at SS with the long-life grade; before a clock tree the
 clocks are ideal. A dash means the stage did not produce the figure. TR9's
 figures are the flow's own extraction after a trial ECO of three slew rounds,
-TR12's the flow's own extraction after routing.
+TR12's and TR13's the flow's own extraction after routing.
 
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
 Run   Commit        Level        Stage reached    WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Record
@@ -33,4 +33,5 @@ TR9   d7f7d98       switch_core  ECO (trial)      +12.5     0         +11.0     
 TR10  8c2d7a7       switch_core  sign-off         +19.3     0         +10.2     0         0      76,187       r3_band_and_signoff.rst
 TR11  762c8f7       switch_core  sign-off         +17.7     0         +7.1      0         0      73,851       r4_bank_row.rst
 TR12  762c8f7       switch_core  ECO (trial)      +7.9      0         +3.6      0         --     --           r4_bank_row.rst
+TR13  788fa93       switch_core  ECO (trial)      +2.8      0         +5.3      0         --     --           r4_bank_row.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

@@ -2,9 +2,9 @@
 .. r4_bank_row.rst   Table banks at the strip's north edge, top sign-off
 .. ===========================================================================
 
-=========================================================
-Runs TR11 and TR12: table banks at the strip's north edge
-=========================================================
+========================================================
+Runs TR11 to TR13: table banks at the strip's north edge
+========================================================
 
 These runs took the top's last electrical misses away and gave the top its
 first whole sign-off run in which every check that can run passes. The
@@ -123,8 +123,8 @@ With the banks at the north edge, the delay cells at the root of
 onto the east edge of the west bank pair and beyond its west edge, so that
 seven of the nets between them have no wire beyond pin access and one
 crosses the bank pair. The clock-trunk report counts these as misses (19 at
-the top, against 10 in TR10). A trial stepped the cells south from the root
-instead, in the gap between the bank pairs: the report's misses fell to 9,
+the top, against 10 in TR10). A trial (on 762c8f7, its change left uncommitted) stepped the cells
+south from the root instead, in the gap between the bank pairs: the report's misses fell to 9,
 but the flow's setup slack fell from +17.5 to +7.9 ps, on a policer path
 (u_policer.u_age.upper to u_policer.scrub_eligible) whose logic stands in
 that gap. The trial was not taken; the misses stay listed.
@@ -170,10 +170,22 @@ reports shows the cause:
 The top's own sign-off cannot see this: it times the partition through its
 timing view, counted from the mean of the top's own registers (383.8 ps at
 SS), and passes the path at +17.7 ps. The miss is listed as open. A cure
-needs the partition clock pins balanced to within a few picoseconds (a
-delay cell on each partition's clock net, chosen by arrival, in place of
-the nearest tree net), and more margin on the partition's MAC input paths;
-neither was made in these runs.
+needs the partition clock pins balanced to within a few picoseconds and
+more margin on the partition's MAC input paths; neither was made in these
+runs.
+
+A trial (TR13, on 788fa93 with its change left uncommitted) measured each partition pin's arrival with its
+wire and, where it missed the target by more than 3 ps, tried the pin
+behind a delay buffer (BUFx4 to BUFx12f) fed from the three latest tree
+nets in reach that arrive at least 10 ps early. Partition 1 came to
+148.8 ps through a BUFx4 from clknet_2_0__f_clk; partitions 0 and 3 stayed
+at 164.6 and 165.1 ps, since no tree net within 60 um arrives early enough
+for a buffer, and partition 2 at 152.8 ps. The changed tree moved the
+flow's worst setup path to the AXI4-Lite slave (u_axil_slave.csr_request
+to u_csr.access_wdata) at +2.8 ps after routing, against +17.5 ps, so the
+trial was dropped. Bringing partitions 0 and 3 earlier needs a tree net
+from a higher level routed to them, or a tree built with the partition pins
+as sinks of their own balanced group.
 
 On TR11's layout the scan shift passes through all 11 top chains (5,101
 shift cycles), the floorplan check passes every item on the routed DEF, and

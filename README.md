@@ -98,7 +98,10 @@ Open, each with its figure in signoff/pending or below:
   tree nets that arrive at 162.6, 145.0, 151.1 and 162.9 ps, so partition 1
   captures about 10 ps before the partitions' mean, and the partition's own
   margin on these paths is +1.8 ps (runs/r4_bank_row.rst). Balancing the
-  partition clock pins and more margin inside the partition are not done.
+  partition clock pins and more margin inside the partition are not done; a
+  trial with a delay buffer per pin (TR13) brought partition 1 to 148.8 ps
+  but left partitions 0 and 3 late and cost the flow's setup 14.7 ps, so it
+  was not taken.
 - The top's hand-off read-back on TR11 stops at TT: the view's clock tree
   paths reach 315.8 ps from the clock port, beyond the top's latest register
   at 306.3 ps (at SS they lie inside, 333.8 to 399.1 against 116.7 to
