@@ -23,8 +23,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.096 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 2.45  -pitch 8.1  -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 2.45  -pitch 8.1  -offset 2.0
+# M8 and M9 are nearly as wide as the kit allows (2 um) at the least
+# spacing for that width, since the partitions' current crosses them.
+add_pdn_stripe -grid core -layer M8 -width 1.7   -spacing 1.0   -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.7   -spacing 1.0   -pitch 5.4  -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,10 +41,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions and table banks
 # ----------------------------------------------------------------------------
 
-# The partitions' supply pins are their M6 straps, reached from the mesh's M7.
+# The partitions' supply pins are their M6 straps, reached from M7 straps
+# of their own at a third of the core's pitch. Each partition draws 84 mW
+# (run PR19), and sign-off takes a hardened block's current at the middle
+# of each of its supply pins, so that all of it rises through the few M7
+# straps along the partition's centre line. At the core's pitch the drop
+# there was 2.2% on VDD and 2.6% on VSS (run TR20) against 1.4%.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells port_group \
   -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.448 \
+  -pitch $partition_m7_pitch -offset [expr {$partition_m7_pitch / 2}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo {1.08 1.08 1.08 1.08}
@@ -121,7 +131,8 @@ puts "band: [llength $cleared] M5 strap pieces and $via_count vias and pads remo
 
 # Bumps stand on a square grid, VDD and VSS in a checkerboard, so that each
 # rail's bumps are 1.41 pitches apart. Every bump feeds the M9 straps of its
-# net that pass under its pad, at the bump's centre.
+# net that pass under its pad, at points spread along each strap across
+# the pad, since the pad joins the straps over its whole width.
 set straps {VDD {} VSS {}}
 foreach net_name {VDD VSS} {
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
@@ -143,7 +154,9 @@ for {set row 0} {($row + 0.5) * $bump_pitch < $die_height} {incr row} {
     set fed 0
     foreach x [lsort -unique -real [dict get $straps $net_name]] {
       if {abs($x - $bx) <= $bump_pad / 2} {
-        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x $by]
+        foreach offset $bump_feed_offsets {
+          dict lappend sources $net_name [format {["M9", %.3f, %.3f]} $x [expr {$by + $offset}]]
+        }
         incr fed
       }
     }

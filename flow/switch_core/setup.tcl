@@ -62,6 +62,10 @@ set control_pin_span    24
 set signal_layers       M2-M7
 set bump_pitch          32.4
 set bump_pad            16.0
+# Feed points along each M9 strap under a pad, from the bump's centre
+set bump_feed_offsets   {-6.0 -3.0 0.0 3.0 6.0}
+# M7 power straps over the partitions, VDD and VSS in each pitch
+set partition_m7_pitch  3.6
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
