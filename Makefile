@@ -48,7 +48,8 @@ PARTITION_LEF    := $(PARTITION_VIEWS)/port_group.lef
 PARTITION_SLOW   := $(PARTITION_VIEWS)/port_group_ss.lib
 PARTITION_FAST   := $(PARTITION_VIEWS)/port_group_ff.lib
 PARTITION_TYPICAL := $(PARTITION_VIEWS)/port_group_tt.lib
-PARTITION_INSERTION := $(PARTITION_VIEWS)/port_group_insertion.tcl
+PARTITION_INSERTION := $(PARTITION_VIEWS)/port_group_insertion.tcl \
+                       $(PARTITION_VIEWS)/port_group_insertion_fast.tcl
 
 include tools/tools.mk
 
@@ -155,7 +156,7 @@ $(BUILD_DIR)/views/port_group.lef: $(BUILD_DIR)/views.stamp
 	$(call layout_view,fast)
 	$(call layout_view,typical)
 	@test -s $@ && ls $(BUILD_DIR)/views/port_group_{ss,ff,tt}.lib \
-	  $(BUILD_DIR)/views/port_group_insertion.tcl > /dev/null
+	  $(BUILD_DIR)/views/port_group_insertion{,_fast}.tcl > /dev/null
 else
 $(PARTITION_LEF) $(PARTITION_SLOW) $(PARTITION_FAST) $(PARTITION_TYPICAL) $(PARTITION_INSERTION): FORCE
 	$(MAKE) LEVEL=port_group BUILD_DIR=$(BUILD_ROOT)/port_group views

@@ -39,5 +39,14 @@ if {$corner eq "slow"} {
   close $handle
   puts [format "views: mean clock arrival at the registers %.1f ps" $insertion]
 }
+# The fast corner's mean, with which the top balances its tree at both
+# corners
+if {$corner eq "fast"} {
+  set insertion [mean_clock_arrival core_clk]
+  set handle [open [file join $view_dir ${design}_insertion_fast.tcl] w]
+  puts $handle [format "set partition_insertion_fast %.1f" $insertion]
+  close $handle
+  puts [format "views: mean clock arrival at the registers at FF %.1f ps" $insertion]
+}
 set suffix [string tolower $corner_libs]
 write_timing_model -library_name ${design}_$suffix [file join $view_dir ${design}_$suffix.lib]

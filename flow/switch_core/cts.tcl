@@ -44,8 +44,8 @@ set ::clock_tree_built 1
 set dbu [$block getDbUnitsPerMicron]
 set clock_rule [$block findNonDefaultRule $clock_wire_rule]
 
-proc pin_arrival {pin_name} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin_name]
+proc pin_arrival {pin_name {scene slow}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin_name]
   set arrival 0.0
   foreach {- early late_value} [regexp -all -inline {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text] {
     set arrival [expr {max($arrival, ($early + $late_value) / 2)}]
@@ -104,11 +104,16 @@ set drop_net [place_clock_buffer partition_clkbuf_port $partition_root_buffer $c
   $port_x [expr {$port_y - $partition_port_drop}]]
 set root_net [place_clock_buffer partition_clkbuf_root $partition_root_buffer $drop_net \
   $root_x $branch_y]
+# A repeater midway along each arm halves the root's wire: unbuffered,
+# its 157 um arms gave 109 ps edges at the pair buffers at SS.
 foreach pair {0 1} {
   set left  [lindex $pin_x [expr {2 * $pair}]]
   set right [lindex $pin_x [expr {2 * $pair + 1}]]
-  set pair_net [place_clock_buffer partition_clkbuf_pair_$pair $partition_pair_buffer $root_net \
-    [expr {($left + $right) / 2}] $branch_y]
+  set pair_x [expr {($left + $right) / 2}]
+  set arm_net [place_clock_buffer partition_clkbuf_arm_$pair $partition_pair_buffer $root_net \
+    [expr {($root_x + $pair_x) / 2}] $branch_y]
+  set pair_net [place_clock_buffer partition_clkbuf_pair_$pair $partition_pair_buffer $arm_net \
+    $pair_x $branch_y]
   foreach iterm $partition_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -120,27 +125,85 @@ foreach pair {0 1} {
 
 # The partitions' registers come the branch plus the partition's insertion
 # after the port, later than the top's own tree. Delay cells in series
-# before the top's tree root bring the top's registers to the same mean.
-# They stand apart, so that each net between them is a trunk wire.
+# before the top's tree root bring the top's registers to the same mean at
+# SS, where the MAC inputs into the partitions are timed against the top's
+# mean; the cell nearest the aim is kept at each step, and the cells are
+# then swapped one by one between the long and the short buffer where that
+# comes nearer. The aim is core_delay_aim later at the partitions: in run
+# TR20 the branch's arrival estimated here was 7.6 ps above the routed one.
+# The branch's wire and the partition's tree scale less from SS to FF than
+# the top's cells do, so at FF the partitions' registers come later than
+# the top's. The cells stand apart, so that each net between them is a
+# trunk wire.
+proc core_offsets {} {
+  set offsets {}
+  foreach {scene insertion} [list slow $::partition_insertion fast $::partition_insertion_fast] {
+    set pins [lmap name $::partitions {pin_arrival $name/clk $scene}]
+    lappend offsets [expr {[mean_of $pins] + $insertion - [mean_clock_arrival core_clk $scene]}]
+  }
+  return $offsets
+}
+
+proc aim_gap {offsets} {
+  expr {abs([lindex $offsets 0] - $::core_delay_aim)}
+}
+
+proc report_offsets {offsets} {
+  puts [format "core_clk: partition registers later than the top's by %.1f ps at SS, %.1f at FF" {*}$offsets]
+}
+
 lassign [inst_centre [$tree_root_iterm getInst]] tree_x tree_y
 set feed_net $clock_port_net
-set core_delay_cells 0
+set delay_cells {}
+estimate_parasitics -placement
+set offsets [core_offsets]
 for {set step 0} {$step < $core_delay_limit} {incr step} {
-  estimate_parasitics -placement
-  set branch_mean [mean_of [lmap name $partitions {pin_arrival $name/clk}]]
-  set core_mean [mean_clock_arrival core_clk slow]
-  set missing [expr {$branch_mean + $partition_insertion - $core_mean}]
-  puts [format "core_clk: partition pins %.1f, registers %.1f, top registers %.1f ps short" \
-    $branch_mean [expr {$branch_mean + $partition_insertion}] $missing]
-  if {$missing < $core_delay_step / 2} {
+  report_offsets $offsets
+  $tree_root_iterm disconnect
+  set cell_net [place_clock_buffer core_clk_delay_$step $core_delay_cell $feed_net \
+    [expr {$tree_x / double($dbu)}] [expr {$tree_y / double($dbu) - ($step + 1) * $core_delay_spacing}]]
+  $tree_root_iterm connect $cell_net
+  set inst [$block findInst core_clk_delay_$step]
+  set best {}
+  foreach master [list $core_delay_cell $core_delay_fine_cell] {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set trial [core_offsets]
+    if {[aim_gap $trial] < [aim_gap $offsets] && ($best eq "" || [aim_gap $trial] < [aim_gap [lindex $best 1]])} {
+      set best [list $master $trial]
+    }
+  }
+  if {$best eq ""} {
+    # No cell comes nearer the aim: this one goes again
+    $tree_root_iterm disconnect
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $cell_net
+    $tree_root_iterm connect $feed_net
+    estimate_parasitics -placement
     break
   }
-  $tree_root_iterm disconnect
-  set feed_net [place_clock_buffer core_clk_delay_$step $core_delay_cell $feed_net \
-    [expr {$tree_x / double($dbu)}] [expr {$tree_y / double($dbu) - ($step + 1) * $core_delay_spacing}]]
-  $tree_root_iterm connect $feed_net
-  incr core_delay_cells
+  $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  set feed_net $cell_net
+  set offsets [lindex $best 1]
+  lappend delay_cells $inst
 }
+foreach inst $delay_cells {
+  set kept [[$inst getMaster] getName]
+  set other [expr {$kept eq $core_delay_cell ? $core_delay_fine_cell : $core_delay_cell}]
+  $inst swapMaster [[ord::get_db] findMaster $other]
+  estimate_parasitics -placement
+  set trial [core_offsets]
+  if {[aim_gap $trial] < [aim_gap $offsets]} {
+    set offsets $trial
+  } else {
+    $inst swapMaster [[ord::get_db] findMaster $kept]
+  }
+}
+estimate_parasitics -placement
+set offsets [core_offsets]
+report_offsets $offsets
+set core_delay_cells [llength $delay_cells]
 puts "core_clk: $core_delay_cells delay cells before the tree root"
 set arrivals [lmap name $partitions {pin_arrival $name/clk}]
 puts [format "partition clock: pins at %s ps, spread %.1f" \

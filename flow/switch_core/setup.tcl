@@ -95,8 +95,9 @@ set eco_setup_margin    3
 set eco_slew_target     115
 set eco_rounds          1
 # The partition's mean clock arrival at its registers, written with its
-# slow view
+# slow and fast views
 source [require_file [file join $partition_views port_group_insertion.tcl]]
+source [require_file [file join $partition_views port_group_insertion_fast.tcl]]
 
 # Partition clock branch, and delay cells that bring the top's registers
 # and axil_clk's to the partitions' registers
@@ -105,8 +106,9 @@ set partition_port_drop    3.0
 set partition_root_buffer  BUFx24_ASAP7_75t_SL
 set partition_pair_buffer  BUFx24_ASAP7_75t_SL
 set clock_wire_rule        CTS_NDR_0
-set core_delay_cell        BUFx4_ASAP7_75t_L
-set core_delay_step        25
+set core_delay_cell        BUFx4_ASAP7_75t_SL
+set core_delay_fine_cell   BUFx2_ASAP7_75t_SL
+set core_delay_aim         5.0
 set core_delay_limit       12
 set core_delay_spacing     8.0
 
