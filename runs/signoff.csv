@@ -15,16 +15,16 @@ port_group,timed_endpoints,44836
 port_group,wire_length_um,407245
 switch_core,bench_beats_per_cycle,15.728
 switch_core,bench_policing_cycles,8
-switch_core,cell_area_um2,9861.93
+switch_core,cell_area_um2,9860.6
 switch_core,core_area_um2,197917
 switch_core,die_area_um2,199961
 switch_core,excepted_endpoints,8
 switch_core,exceptions,6
-switch_core,hold_slack_ns,0.011888
+switch_core,hold_slack_ns,0.012014
 switch_core,max_delays_ns,0.97
 switch_core,period_ns,0.97
-switch_core,power_mw,375.537
-switch_core,setup_slack_ns,0.003911
+switch_core,power_mw,375.588
+switch_core,setup_slack_ns,0.002011
 switch_core,synth_cells,50056
 switch_core,timed_endpoints,38248
-switch_core,wire_length_um,902200
+switch_core,wire_length_um,893646
