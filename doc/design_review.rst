@@ -369,8 +369,10 @@ below with their fixes.
 ===============================
 
 The project's own checks on the signed-off layouts of TR11 and PR14 showed
-four more faults. Three of them changed the design, and one stays open. They are given in the table
-below with their fixes (runs/r5_closure.rst).
+four more faults (R26 to R29), and the release candidate of TR20 three more
+(R30 to R32). Five of them changed the design, and two stay open. They are
+given in the table below with their fixes (runs/r5_closure.rst and
+runs/r7_grid_and_branch.rst).
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +423,30 @@ below with their fixes (runs/r5_closure.rst).
      - The delay cells stand in a column 8 um apart, two long delay cells
        taking the bulk of the delay (0126ce1).
      - ``make clock-trunk``, run TR20: no delay-cell net is a miss.
+   * - R30
+     - Sign-off counts each partition's power (83.9 mW) at the middle of
+       its M6 supply pins, so the partitions' current rises into the top's
+       grid along their centre lines, where the grid had the strip's
+       density: 2.23% on VDD and 2.58% on VSS against 1.4% (TR20).
+     - High
+     - M7 straps over the partitions at a third of the core's pitch and
+       tied to M8, M8 and M9 at 1.7 um on a 5.4 um pitch, and five feed
+       points a strap under each bump pad (102b611).
+     - Sign-off's drop check of the top (runs/r8_release_run.rst).
+   * - R31
+     - The partition branch's root buffer drove 157 um of wire to each
+       pair buffer: 109.0 ps of clock transition at SS against 60 ps.
+     - Medium
+     - A repeater midway along each arm (5aacaea).
+     - ``make clock-transition`` passes, trial TR22 and run TR23
+       (runs/r8_release_run.rst).
+   * - R32
+     - The partitions' registers are clocked through the branch's wire and
+       the partition's tree, which scale less from SS to FF than the top's
+       cells, and the layout aimed the delay before the top's tree at the
+       views' insertion: mean -10.3 ps at SS and +23.1 ps at FF (TR20).
+     - Medium
+     - Open. SLVT delay cells aimed at the SS mean (5aacaea) narrow it to
+       -9.6 ps at SS and +15.9 ps at FF (TR22); no choice of delay cells
+       closes the gap between SS and FF (runs/r7_grid_and_branch.rst).
+     - ``make clock-balance``; flat timing judges the paths that cross.

@@ -13,11 +13,13 @@ the long-life grade applied. Its ports and registers are given in the
 interface document (Amsonia-SWC switching core: interface). The chip must
 provide the placement, clocks, resets, supplies and port timing given here.
 
-Measured figures come from the routed layouts of the release candidate,
-runs TR20 (top) and PR19 (partition) at commit 78d6841, where they name
-those runs. Figures that name runs TR11 (commit 762c8f7) and PR14 (commit
-76f305d) are of the earlier layouts, whose outline, pins, grid and scan
-chains the release candidate keeps.
+Measured figures come from the signed-off layouts, runs TR23 (top) and
+PR20 (partition) at commit 7a1fcfb, where they name those runs. The
+partition's layout and figures are the same as those of run PR19 (commit
+78d6841). Figures that name runs TR20, TR11 (commit 762c8f7) and PR14
+(commit 76f305d) are of earlier layouts, whose outline, pins and scan chains
+the signed-off layouts keep; the top's grid and clock branch changed after
+TR20 (sections 5.3 and 8.2).
 The SRAM macros have a typical view and an abstract only, so every figure that
 rests on their timing or power is marked as an estimate.
 
@@ -220,53 +222,59 @@ at an ideal edge. The views' tables give the growth with the input
 transition, about 10 ps at SS for a 40 ps edge.
 
 ========  ======  =======================  ============================
-Clock     Corner  Sign-off mean (TR11)     Liberty tree paths (TR11)
+Clock     Corner  Sign-off mean (TR23)     Liberty tree paths (TR23)
 ========  ======  =======================  ============================
-core_clk  SS      383.8 ps                 333.8 to 399.1 ps
-core_clk  TT      295.4 ps                 263.7 to 315.8 ps
-core_clk  FF      253.5 ps                 225.0 to 272.7 ps
-axil_clk  SS      487.1 ps                 381.8 to 391.1 ps
-axil_clk  TT      369.7 ps                 281.6 to 288.9 ps
-axil_clk  FF      308.0 ps                 223.3 to 229.3 ps
+core_clk  SS      403.4 ps                 340.1 to 390.6 ps
+core_clk  TT      297.2 ps                 269.7 to 311.2 ps
+core_clk  FF      245.7 ps                 221.2 to 272.7 ps
+axil_clk  SS      480.0 ps                 372.4 to 387.5 ps
+axil_clk  TT      348.3 ps                 259.7 to 270.5 ps
+axil_clk  FF      282.1 ps                 197.2 to 205.8 ps
 ========  ======  =======================  ============================
 
 The layout builds the ``axil_clk`` latency up with six delay cells at its
-root (two HB4 and four BUFx4 in a column 8 um apart, run TR20), so that its
+root (two HB4 and four BUFx4 in a column 8 um apart, run TR23), so that its
 insertion delay matches the mean of ``core_clk`` and the offset at the ports
-reaches the registers unchanged. The clock transition at
-the registers is at most 36.2 ps at TT (sign-off, TR11).
+reaches the registers unchanged. The clock transition at the registers is at
+most 36.4 ps at TT (sign-off, TR23).
 
 5.3 Partition clock pins
 ------------------------
 
 Each partition has its own clock pin at the middle of its north edge. The
 four pins are fed by a branch of their own: a buffer at the clock port, a
-root buffer midway along the row of pins and a buffer midway between each
-pair, all BUFx24, with the same lengths of wire to every pin. Delay cells
-before the top's own tree root bring the top's registers to the partitions'
-mean. The arrivals at the four pins, from the routed top and sign-off's
-parasitics with the grade's derates (``make clock-balance``, run TR20), are
-given in the table below.
+root buffer midway along the row of pins, a repeater midway along each arm
+and a buffer midway between each pair, all BUFx24, with the same lengths of
+wire to every pin. Seven SLVT delay cells (BUFx4 and BUFx2) before the top's
+own tree root bring the top's registers to the partitions' mean at SS. The
+arrivals at the four pins, from the routed top and sign-off's parasitics
+with the grade's derates (``make clock-balance``, run TR23), are given in
+the table below.
 
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 Corner  Pin 0    Pin 1    Pin 2    Pin 3    Spread  Mean   Assumed by    Offset
                                                            the views
 ======  =======  =======  =======  =======  ======  =====  ============  ========
-SS      161.5    160.4    158.7    158.1    3.4     159.7  170.0         -10.3
-TT      130.3    129.3    127.7    127.2    3.1     128.6  118.3         +10.3
-FF      115.6    114.7    113.1    112.6    3.0     114.0  90.9          +23.1
+SS      169.7    168.9    169.1    168.3    1.4     169.0  178.6         -9.6
+TT      132.8    132.1    132.3    131.5    1.2     132.2  126.2         +6.0
+FF      115.9    115.1    115.4    114.6    1.2     115.3  99.3          +15.9
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 
 All figures are in ps. The assumed latency is the mean arrival at the top's
 registers less the partition's own insertion at that corner (224.8 ps at
 SS, 171.0 ps at TT and 146.3 ps at FF). The spread meets its 5 ps aim at
-every corner, but the mean does not. The layout aims the branch at the
-partition's insertion as its slow view gives it (235.5 ps), which is 10.7 ps
-above sign-off's, and the top's delay cells and long wires scale across the
-corners unlike the partition's SLVT tree. The registers of the partitions
-therefore stand up to 10 ps before the top's at SS and up to 23 ps after
-them at FF. Flat timing across the hierarchy passes at every corner and
-mode with this offset (setup +3.3 ps at SS, hold +9.2 ps at FF, run TR20).
+every corner, but the mean does not. The partitions' registers are clocked
+through the branch's wire and the partition's own tree, which scale less
+from SS to FF than the top's tree and delay cells, all of them cells, so a
+mean that matches at SS leaves the partitions' registers later than the
+top's at FF; no choice of delay cells closes that gap
+(runs/r7_grid_and_branch.rst). The layout aims at SS, where the MAC inputs
+into the partitions are timed against the top's mean, and its estimate at
+the tree stage ran about 15 ps off the routed arrival there. The
+partitions' registers therefore stand 9.6 ps before the top's at SS and 6.0
+and 15.9 ps after them at TT and FF. Flat timing across the hierarchy
+passes at every corner and mode with this offset (setup +2.1 ps at SS, hold
++9.2 ps at FF, run TR23).
 
 6. Resets
 =========
@@ -384,22 +392,31 @@ table below. The M9 straps are the block's supply pins in its abstract.
 =====  ===========  ========  ========  =====================================
 Layer  Direction    Width     Pitch     Use
 =====  ===========  ========  ========  =====================================
-M9     North-south  1.6 um    8.1 um    Supply pins, 78 per rail, fed at the
-                                        bumps
-M8     East-west    1.6 um    8.1 um    Mesh
-M7     North-south  0.544 um  10.8 um   Mesh, lands on the partitions' M6
-                                        pins and the strip's M6 straps
+M9     North-south  1.7 um    5.4 um    Supply pins, fed at the bumps
+M8     East-west    1.7 um    5.4 um    Mesh
+M7     North-south  0.544 um  10.8 um   Mesh over the strip, lands on its M6
+                                        straps
+M7     North-south  0.544 um  3.6 um    Over each partition, lands on the
+                                        partition's M6 pins and ties to M8
 =====  ===========  ========  ========  =====================================
 
-VDD and VSS alternate on M8 and M9, 4.05 um apart. The chip's supply must land
+VDD and VSS alternate on M8 and M9, 2.7 um apart. The chip's supply must land
 on the M9 straps at the bump points that the block's analysis uses. The bumps
 stand on a square grid of 32.4 um with 16 um pads, VDD and VSS in a
 checkerboard. The bump of row r and column c is centred at
 ((c + 0.5) x 32.4, (r + 0.5) x 32.4) um from the block's origin, and carries
 VDD where r + c is even. The block takes 20 columns by 10 rows, 200 bumps in
-all. Each bump feeds the M9 straps of its rail that pass under its pad, which
-gives 195 feed points per rail in the layout of run TR11. The layout writes
-these points into ``power_sources.toml`` in its build folder.
+all. Each bump's pad joins the M9 straps of its rail that pass under it, and
+the analysis feeds each such strap at five points across the pad (the
+bump's centre and 3 um and 6 um to either side), which gives 1,475 feed
+points on VDD and 1,450 on VSS (commit 102b611). The layout writes these
+points into ``power_sources.toml`` in its build folder, and ``make
+power-sources`` copies them into sign-off's configuration.
+
+The M7 straps over the partitions are three times as dense as over the
+strip, because sign-off draws each partition's current at the middle of its
+supply pins, along the partition's centre line, and that current rises
+through the M7 straps there (runs/r7_grid_and_branch.rst).
 
 Inside each partition the supply pins are 52 straps per rail on M6, 0.288 um
 wide, across the partition's core. The partition's SRAMs take their supply
@@ -416,19 +433,19 @@ on top of it.
 ===========  =====  ===============  =============================  ===================
 Level        Share  At 0.63 V        Measured (estimate)            Run, analysis
 ===========  =====  ===============  =============================  ===================
-port_group   0.6%   3.8 mV per rail  0.33% (2.28 mV), worst rail    PR19, sign-off
-switch_core  1.4%   8.8 mV per rail  VDD 2.23% (15.6 mV), VSS       TR20, sign-off
-                                     2.58% (18.1 mV)
+port_group   0.6%   3.8 mV per rail  0.33% (2.28 mV), worst rail    PR20, sign-off
+switch_core  1.4%   8.8 mV per rail  VDD 0.86% (6.04 mV), VSS       TR23, sign-off
+                                     1.05% (7.33 mV)
 ===========  =====  ===============  =============================  ===================
 
 The partition's figure takes its 52 M6 pin shapes per rail as ideal
-supplies. The top's figure is sign-off's, at the 195 feed points per rail,
-and counts the four partitions' current from the partition's own run
-(83.9 mW each) as well as the top's cells and table banks, 375.5 mW in all.
-It exceeds the top's share at the partitions' centres, so the top's grid
-over the partitions does not yet meet the 2% budget (section 10). The
-layout's own analysis, which left the partitions' current out, gave 0.86%
-and 0.99% in run TR11.
+supplies. The top's figure is sign-off's, at the feed points of section
+8.2, and counts the four partitions' current from the partition's own run
+(83.9 mW each) as well as the top's cells and table banks, 375.6 mW in all.
+Its worst point is the middle of partition 3, where sign-off draws that
+partition's current. The sum of the two levels' worst drops, 1.38% on the
+worse rail, stays inside the 2% budget. The layout's own analysis leaves
+the partitions' current out and serves only as a cross-check.
 
 Sign-off's power and drop analyses take every macro as active, at the powers
 in the table below. These powers rest on the SRAMs' typical-only views, so
@@ -529,42 +546,36 @@ The state of the two sets is given in the table below.
 ===========  ======  ==============================================================
 Level        Run     Read-back
 ===========  ======  ==============================================================
-port_group   PR14    Every check at SS, TT and FF passed, manifest written
-switch_core  TR11    SS passed. TT stopped at the clock tree check (section 10),
-                     so FF was not read back and no manifest was written
+port_group   PR20    Every check at SS, TT and FF passed, manifest written
+switch_core  TR23    Every check at SS, TT and FF passed, manifest written
 ===========  ======  ==============================================================
 
 10. Known limits
 ================
 
-The limits below are open on the release candidate's layouts (runs PR19 and
-TR20, commit 78d6841). Each names the run that showed it.
+The limits below are open on the signed-off layouts (runs PR20 and TR23,
+commit 7a1fcfb). Each names the run that showed it.
 
-- The top is not signed off. Its whole sign-off run TR20 passed 29 checks
-  and failed the static drop (section 8.3): 2.23% on VDD and 2.58% on VSS
-  against the top's share of 1.4%, with the partitions' current included.
-  The partition is signed off (PR19, SIGNOFF PASS).
+- The top's release run (``signoff run signoff/switch_core.toml
+  --release``) has not been made; both levels passed their whole sign-off
+  (PR20 and TR23, SIGNOFF PASS), and the partition's release run passed.
 - The partition's timing views leave out paths through a full adder's
   carry-to-sum arc, so the SS view reads the setup of ``mac_tx_tready[1]``
-  4.4 ps easier than the timer on the delivered netlist (PR19). A chip
+  4.4 ps easier than the timer on the delivered netlist (PR20). A chip
   session that times the MAC ready through the top's view inherits this.
   Flat timing, which reads the partition's own netlist, passes these paths
   (section 5.3).
 - The partition keeps +4.4 ps of setup on its top-facing inputs and +8.4 ps
-  on its MAC inputs at SS (PR19).
-- The partitions' registers stand 10.3 ps before the top's at SS and 10.3
-  and 23.1 ps after them at TT and FF (section 5.3, TR20).
-- The top's partition clock branch has 109.0 ps of transition at SS at the
-  far end of its root net (105.0 ps at TT, 104.1 ps at FF), against the
-  grade's 60 ps for clock nets (``make clock-transition``, TR20). Every
-  register and partition clock pin sees under 47 ps. The partition meets
-  the limit (52.5 ps at SS, PR19).
-- The clock trunk report finds three nets at the top with clock wire off
-  the trunk layers of section 11.2, the longest 8.91 um, and 99.6% of the
-  trunk wire on M6 and M7 (TR20). The partition has no miss, with all of its
-  trunk wire on M5 and M6 (PR19).
+  on its MAC inputs at SS (PR20); at the top the MAC ready into partition 3
+  keeps +2.0 ps (TR23).
+- The partitions' registers stand 9.6 ps before the top's at SS and 6.0
+  and 15.9 ps after them at TT and FF (section 5.3, TR23).
+- The clock trunk report finds five nets of the top's tree with clock wire
+  off the trunk layers of section 11.2, the longest 31.0 um, and 97.7% of
+  the trunk wire on M6 and M7 (TR23). The partition has no miss, with all
+  of its trunk wire on M5 and M6 (PR20).
 - Sign-off's DRC draws a share of each die's windows (69 of 345 in the
-  partition, PR19, and 410 of 2,048 at the top, TR20); the other windows
+  partition, PR20, and 410 of 2,048 at the top, TR23); the other windows
   were not checked.
 - A chip session that sources the grade applies its cell derates again to the
   delay arcs of the block's Liberty views, which already carry the derates of

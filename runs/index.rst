@@ -11,9 +11,11 @@ Slack is setup slack at SS with the long-life grade; before a clock tree the
 clocks are ideal. A dash means the stage did not produce the figure. TR9's
 figures are the flow's own extraction after a trial ECO of three slew rounds,
 TR12's to TR18's and PR15's to PR18's the flow's own extraction after routing,
-and TR14's a sign-off subset (parasitics, slack, electrical). A trial's commit
-is the one it ran on top of, and its change is given in the record; TR19's
-DRC column gives the router's violations when it was stopped.
+and TR14's a sign-off subset (parasitics, slack, electrical); TR22's is a
+sign-off subset with power and drop as well, and TR21 stands for trials of
+the tree stage alone, which gave only clock offsets. A trial's commit is the
+one it ran on top of, and its change is given in the record; TR19's DRC
+column gives the router's violations when it was stopped.
 
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
 Run   Commit        Level        Stage reached    WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Record
@@ -49,4 +51,8 @@ PR18  3376e10       port_group   ECO (trial)      +6.4      0         +5.0      
 TR19  42bbef6       switch_core  detail route     --        --        --        0         209    --           r5_closure.rst
 PR19  78d6841       port_group   sign-off         +4.4      0         +9.2      0         0      59,907       r6_release_run.rst
 TR20  78d6841       switch_core  sign-off         +3.9      0         +11.9     0         0      75,872       r6_release_run.rst
+TR21  2b4533a       switch_core  tree stage       --        --        --        --        --     --           r7_grid_and_branch.rst
+TR22  5aacaea       switch_core  sign-off subset  +2.0      0         +12.0     0         --     --           r7_grid_and_branch.rst
+PR20  7a1fcfb       port_group   sign-off         +4.4      0         +9.2      0         0      59,907       r8_release_run.rst
+TR23  7a1fcfb       switch_core  sign-off         +2.0      0         +12.0     0         0      75,552       r8_release_run.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

@@ -10,114 +10,128 @@ AXI4-Lite slave holds the configuration, the table and the drop counters. The
 design has two levels: the partition `port_group` (four ports, placed four
 times) and the top `switch_core`, with 52 SRAMs in all.
 
-![Top level after routing, run TR20](runs/pictures/switch_core_routed.png)
+![Top level after routing, run TR23](runs/pictures/switch_core_routed.png)
 
 ## Targets and results
 
-The figures below are from the release candidate's whole sign-off run, made
-once by `make signoff` from a clean checkout of commit 78d6841: PR19 for the
-partition and TR20 for the top (runs/r6_release_run.rst). Slack is
-sign-off's own, at SS with the long-life grade (1.06 aging derate on top of
-5% OCV) unless a corner is named, on sign-off's extraction. The SRAMs have
-only a typical view and an abstract, so every figure that rests on their
-timing or power is an estimate.
+The figures below are from one `make signoff` made from a clean checkout of
+commit 7a1fcfb: PR20 for the partition and TR23 for the top
+(runs/r8_release_run.rst; the figures in runs/signoff.csv, commit 85a1e4a).
+Slack is sign-off's own, at SS with the long-life grade (1.06 aging derate
+on top of 5% OCV) unless a corner is named, on sign-off's extraction. The
+SRAMs have only a typical view and an abstract, so every figure that rests
+on their timing or power is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 15.0 beats per cycle | 15.728 | bench `+test=workload`, PR19 |
-| Policing verdict latency | at most 9 cycles | 8 | bench `+test=latency`, PR19 |
-| Partition sign-off, every check | SIGNOFF PASS | PASS (29 checks) | PR19 |
-| Partition setup slack | no negative slack | +4.4 ps at SS (+61.5 TT, +84.3 FF); MAC inputs +8.4 ps | PR19 |
-| Partition hold slack | no negative slack | +9.2 ps worst (FF) | PR19 |
-| Partition static drop | at most 0.6% | 0.33% (estimate) | PR19 |
-| Partition power, workload at TT | none set | 83.9 mW (estimate) | PR19 |
-| Top sign-off, every check | SIGNOFF PASS | FAIL: 29 checks pass, the static drop fails (now in signoff/pending) | TR20 |
-| Top setup slack | no negative slack | +3.9 ps at SS (+212.1 TT, +297.9 FF) | TR20 |
-| Top hold slack | no negative slack | +11.9 ps worst (FF) | TR20 |
-| Top static drop, partitions' current included | at most 1.4% per rail | FAIL: 2.23% VDD, 2.58% VSS (estimate) | TR20 |
-| Top power, workload at TT, partitions included | none set | 375.5 mW (estimate) | TR20 |
-| Top DRC (as drawn by the command), LVS, routing, electrical, clocks | sign-off | pass | TR20 |
-| Die area, top | at most 202,000 um2 | 199,961 um2 (632.448 x 316.170 um) | TR20 |
-| Die area, partition | at most 34,000 um2 | 33,658 um2 (149.472 x 225.180 um) | PR19 |
-| Top cells (plan 17,000) | 50,000 x 1.5 | 50,056 synthesized, 75,872 placed | TR20 |
-| Partition cells (plan 22,000, DESC_DEPTH 4) | 44,000 x 1.5 | 39,914 synthesized, 59,907 placed | PR19 |
-| Cells over all five instances (requirements' estimate about 105,000) | none set | 209,712 synthesized, 315,500 placed (runs/s1_first_synthesis.rst gives the difference) | PR19, TR20 |
-| Partition utilization, synthesized netlist (outline sized at 53%) | 53% | 53.0%; 57.9% placed and 61.0% routed, for information | own floorplan check, PR19 |
-| Mutants caught, top | 85% all, 70% control | 96.7%, 90.0% (survivors 16, 92, 101) | TR20 |
-| Mutants caught, partition | 85% all, 70% control | 96.7%, 95.0% (survivors 2, 105) | PR19 |
-| Coverage, top and partition (lines, branches) | 90% | 99.3%, 98.3%; 99.5%, 99.1% | TR20, PR19 |
-| Partition clock pins: spread, and mean against the views' latency | 5 ps each, at SS, TT and FF | spread 3.4, 3.1, 3.0 ps; FAIL on the mean: -10.3 ps at SS, +10.3 TT, +23.1 FF | own check `make clock-balance`, TR20 |
-| Clock transition, every clock pin and net | 60 ps at SS, TT and FF | partition PASS (52.5 ps at SS); top FAIL: 109.0 ps at SS (105.0 TT, 104.1 FF) on the partition branch's root net, every register and partition pin under 47 ps | own check `make clock-transition`, PR19 and TR20 |
-| Clock wire on trunk layers, pin access aside | all | partition no miss; top 3 misses (longest 8.91 um) | own check `make clock-trunk`, PR19 and TR20 |
-| Flat timing across the hierarchy, every corner and mode | no negative slack | PASS: setup +3.3 ps at SS (MAC ready into `u_port_group3`), hold +9.2 ps at FF | own check `make flat-timing`, PR19 and TR20 |
-| Scan shift through every chain | every chain | 2 of 2, 11 of 11 | own check `make scan-shift`, PR19 and TR20 |
-| Four-state reset run of both netlists, control outputs known | all | all, both levels | own check `make reset-x-gates`, 78d6841 |
-| Hand-off read-back of both levels, every corner | pass | pass | `make handoff-all`, PR19 and TR20 |
-| Views' port arcs against the timer | within 1% or 0.5 ps | top all 1,392 ports; partition misses `mac_tx_tready[1]` at SS (setup 4.4 ps low, hold 1.5 ps) | own check `make check-view-ports`, PR19 |
-| MAC pin order on the routed top | the view's order | 1,264 pins, no miss | own check `make check-pin-order`, TR20 |
+| Throughput, sustained workload | at least 15.0 beats per cycle | 15.728 | bench `+test=workload`, PR20 |
+| Policing verdict latency | at most 9 cycles | 8 | bench `+test=latency`, PR20 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS (29 checks) | PR20 |
+| Partition setup slack | no negative slack | +4.4 ps at SS (+61.5 TT, +84.3 FF); MAC inputs +8.4 ps | PR20 |
+| Partition hold slack | no negative slack | +9.2 ps worst (FF) | PR20 |
+| Partition static drop | at most 0.6% | 0.33% (estimate) | PR20 |
+| Partition power, workload at TT | none set | 83.9 mW (estimate) | PR20 |
+| Top sign-off, every check | SIGNOFF PASS | PASS (30 checks), signoff/pending empty | TR23 |
+| Top setup slack | no negative slack | +2.0 ps at SS (+206.0 TT, +286.5 FF) | TR23 |
+| Top hold slack | no negative slack | +12.0 ps worst (FF) | TR23 |
+| Top static drop, partitions' current included | at most 1.4% per rail | 0.86% VDD, 1.05% VSS (estimate) | TR23 |
+| Top power, workload at TT, partitions included | none set | 375.6 mW (estimate) | TR23 |
+| Top DRC (as drawn by the command), LVS, routing, electrical, clocks | sign-off | pass | TR23 |
+| Die area, top | at most 202,000 um2 | 199,961 um2 (632.448 x 316.170 um) | TR23 |
+| Die area, partition | at most 34,000 um2 | 33,658 um2 (149.472 x 225.180 um) | PR20 |
+| Top cells (plan 17,000) | 50,000 x 1.5 | 50,056 synthesized, 75,552 placed | TR23 |
+| Partition cells (plan 22,000, DESC_DEPTH 4) | 44,000 x 1.5 | 39,914 synthesized, 59,907 placed | PR20 |
+| Cells over all five instances (requirements' estimate about 105,000) | none set | 209,712 synthesized, 315,180 placed (runs/s1_first_synthesis.rst gives the difference) | PR20, TR23 |
+| Partition utilization, synthesized netlist (outline sized at 53%) | 53% | 53.0%; 57.9% placed and 61.0% routed, for information | own floorplan check, PR20 |
+| Mutants caught, top | 85% all, 70% control | 96.7%, 90.0% (survivors 16, 92, 101) | TR23 |
+| Mutants caught, partition | 85% all, 70% control | 96.7%, 95.0% (survivors 2, 105) | PR20 |
+| Coverage, top and partition (lines, branches) | 90% | 99.3%, 98.3%; 99.5%, 99.1% | TR23, PR20 |
+| Partition clock pins: spread, and mean against the views' latency | 5 ps each, at SS, TT and FF | spread 1.4, 1.2, 1.2 ps; FAIL on the mean: -9.6 ps at SS, +6.0 TT, +15.9 FF | own check `make clock-balance`, TR23 |
+| Clock transition, every clock pin and net | 60 ps at SS, TT and FF | PASS: partition 52.5 ps at SS, top 57.1 ps at SS (on an axil_clk delay-cell net; partition branch 37.4 ps at FF) | own check `make clock-transition`, PR20 and TR23 |
+| Clock wire on trunk layers, pin access aside | all | partition no miss; FAIL at the top: 5 misses (longest 31.0 um) | own check `make clock-trunk`, PR20 and TR23 |
+| Flat timing across the hierarchy, every corner and mode | no negative slack | PASS: setup +2.1 ps at SS (MAC ready into `u_port_group3`), hold +9.2 ps at FF | own check `make flat-timing`, PR20 and TR23 |
+| Scan shift through every chain | every chain | 2 of 2, 11 of 11 | own check `make scan-shift`, PR20 and TR23 |
+| Four-state reset run of both netlists, control outputs known | all | all, both levels | own check `make reset-x-gates`, 7a1fcfb |
+| Hand-off read-back of both levels, every corner | pass | pass | `make handoff-all`, PR20 and TR23 |
+| Views' port arcs against the timer | within 1% or 0.5 ps | top all 1,392 ports; partition misses `mac_tx_tready[1]` at SS (setup 4.4 ps, hold 1.5 ps low) | own check `make check-view-ports`, PR20 |
+| MAC pin order on the routed top | the view's order | 1,264 pins, no miss | own check `make check-pin-order`, TR23 |
 
 ## Status
 
-The partition is signed off: its whole run PR19 gives SIGNOFF PASS. The top
-is not signed off: its whole run TR20 passes 29 checks and fails the static
-drop, which is now listed in signoff/pending, so a run on the same layout
-ends OPEN. Release 1.0 has not been made, since the top is not signed off;
-the hand-off set of the release candidate (78d6841) builds with
-`make handoff-all`.
+Both levels are signed off. One `make signoff` from a clean checkout of
+7a1fcfb gave SIGNOFF PASS for the partition (PR20, 29 checks) and for the top
+(TR23, 30 checks), with signoff/pending empty. The partition's release run,
+`signoff run signoff/port_group.toml --release`, then gave SIGNOFF PASS with
+its figures equal to the record. The top's release run has not been made, so
+release 1.0 is not complete (see Release 1.0 below). Three of the project's
+own checks still fail: clock balance, clock trunk and the partition's view
+arcs, each listed under Open.
 
-Closed in the release candidate:
+Closed in this run:
 
-- The four partition clock pins are clocked by a balanced branch of their
-  own (review R26), the MAC transmit ready has a strong port buffer (R28),
-  and the axil_clk delay cells stand in a column so that every trunk net has
-  a wire (R29). The partition's clock wire lies wholly on M5 and M6.
-- The top's power check passes with the corrected limits, and the
-  specification's figures for the top's cell count and both die areas are
-  met.
-- The self-checking testbench drives the MAC inputs at the rising edge, with
-  no same-edge race, and catches three more partition mutants (18, 99, 108).
-- The floorplan check judges the partition's 53% on the synthesized netlist,
-  as the outline was sized; the outline stays at its RTL-freeze size.
+- Top static drop (review R30): the top's grid over the partitions carries
+  their current, 0.86% on VDD and 1.05% on VSS against 1.4% (from 2.23% and
+  2.58% in TR20). M7 straps over the partitions stand at a third of the
+  core's pitch, M8 and M9 are 1.7 um wide on a 5.4 um pitch, and each bump
+  feeds its straps at five points across its pad
+  (runs/r7_grid_and_branch.rst).
+- Clock transition at the top (R31): a repeater midway along each arm of the
+  partition clock branch; the worst clock net is now 57.1 ps at SS, against
+  60 ps (from 109.0 ps).
+- The partition clock pins' spread is 1.2 to 1.4 ps at every corner.
+- Earlier closures stand: the balanced partition clock branch (R26), the MAC
+  ready port buffer (R28), the delay-cell column (R29), the corrected power
+  limits, the race-free bench, and the floorplan check on the synthesized
+  netlist.
 
 Open:
 
-- Top static drop: with the partitions' current, which sign-off now counts,
-  the top's grid gives 2.23% on VDD and 2.58% on VSS at the partitions'
-  centres against 1.4%. The grid was sized for the top's own cells (the
-  flow's own analysis, which leaves the partitions out, gave 0.86% and
-  0.99% in TR11). A denser grid over the partitions is the next step.
+- Partition clock pins' mean against the views' latency (R32): the spread
+  is 1.4, 1.2 and 1.2 ps, but the mean is -9.6 ps off at SS, +6.0 ps at TT
+  and +15.9 ps at FF.
+  The partitions' registers are clocked through the branch's wire and the
+  partition's tree, which scale less from SS to FF than the top's cells, so
+  no choice of delay cells meets 5 ps at both SS and FF; three layouts of
+  the delay were tried (runs/r7_grid_and_branch.rst). A trim on the routed
+  database would bring SS nearer. Flat timing passes with this offset.
+- Clock trunk at the top: 5 misses of 54 nets, the longest 31.0 um on M4
+  and M5 (3 in TR20), and 97.7% of the trunk wire on M6 and M7. The misses
+  are nets of the top's tree whose detailed routes use M4 and M5 between
+  buffers a few microns apart; the global route's clock layer range does
+  not hold them.
 - The partition's timing views leave out paths through a full adder's
   carry-to-sum arc (review R27), so `mac_tx_tready[1]` reads 4.4 ps easy at
-  SS in PR19. Synthesis without full adders made the views exact, but the
-  top then did not route (PR18, TR19), so it was not taken. Flat timing
-  judges these paths on the partition's own netlist.
-- Margin on the partition's inputs: +4.4 ps on the top-facing inputs and
-  +8.4 ps on the MAC inputs, against the aim of 10 ps. The top-facing inputs
-  are a port buffer and a register; their budget counts from the mean
-  register, and the late and early derates on the partition's 250 ps tree
-  take about 40 ps of the 150 ps that the partition keeps (runs/r5_closure.rst).
-- Clock trunk at the top: 3 router detours below the trunk layers, the
-  longest 8.91 um (from 19 in TR11), and one tree net with no wire beyond
-  pin access.
+  SS. Synthesis without full adders made the views exact, but the top then
+  did not route (PR18, TR19), so it was not taken. Flat timing judges these
+  paths on the partition's own netlist.
+- Margin at the partition boundary: +4.4 ps on the top-facing inputs and
+  +8.4 ps on the MAC inputs in the partition's own run, against the aim of
+  10 ps; at the top the MAC ready path into partition 3 keeps +2.0 ps. Tried:
+  a repair margin, an RTL late-select and sink clustering
+  (runs/r5_closure.rst).
 - Mutant survivors: top 16, 92 and 101, partition 2 and 105, each with the
   reason given in the specification's verification section; none is proved
   equivalent (the sequential proof in tools/ ended undecided).
-- Partition clock pins: the spread among the four pins is 3.0 to 3.4 ps, but
-  their mean stands 10.3 ps before the latency the views assume at SS and
-  10.3 and 23.1 ps after it at TT and FF. The layout aims at the partition's
-  insertion as its slow view gives it (235.5 ps, 10.7 ps above sign-off's),
-  and the top's LVT delay cells and long wires scale across the corners
-  unlike the partition's SLVT tree. Flat timing passes with this offset.
-- Clock transition at the top: the branch's root net, 157 um to each pair
-  buffer, reaches 109.0 ps at SS against 60 ps; a repeater on each arm is
-  the next step. Sign-off's clock checks pass, since they judge the
-  registers' clock pins at TT.
+- Release 1.0: the top's `signoff run signoff/switch_core.toml --release`
+  (about two hours) has not been run.
 
 RTL freeze: the RTL is frozen at 58df573; nothing in the RTL has changed since.
 The die was 623.808 x 311.850 um at freeze and is 632.448 x 316.170 um,
 since the MAC buffer band (853d58b) raised the partitions by 4.32 um and the
 west and east margins grew by the same amount. Each partition is 149.472 x
 225.180 um.
+
+## Release 1.0
+
+Release 1.0 is to be made from commit 7a1fcfb, the commit of the clean
+sign-off above, once the top's release run has passed. The partition's
+release run passed on it (runs/r8_release_run.rst). The hand-off set of both
+levels builds from a clean checkout with `make handoff-all`: for each level
+the GDS, the LEF abstract, Liberty views at SS (with the long-life grade),
+TT and FF, the routed netlist, SPEF for each corner, the SDC for each mode
+and the MAC pin order, with doc/integration.rst as the integration notes.
+The LEF and Liberty views are kept in views/ and equal the rebuilt ones
+(sign-off's rebuilt check, PR20 and TR23).
 
 ## Building and testing
 
@@ -139,7 +153,8 @@ inputs, the four-state reset run of both netlists, flat timing, clock balance
 and clock transition with their bad inputs). `make signoff
 SIGNOFF_FLAGS=--record` renews runs/signoff.csv. `make handoff-all` builds
 each level's views for chip integration, and `make handoff-views` copies the
-LEF and timing views into views/. `make bench-run TEST=wrap` runs the
+LEF and timing views into views/. `make power-sources` renews the top's
+bump feed points in signoff/ after a change of its grid or bump plan. `make bench-run TEST=wrap` runs the
 time-base wrap test that the sign-off list leaves out.
 
 The project needs the installed `signoff` command, which is the project's
