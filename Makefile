@@ -117,7 +117,8 @@ $(eval $(call layout_rules,place_global,scan_swap.odb))
 $(eval $(call layout_rules,scan_stitch,place_global.odb))
 $(eval $(call layout_rules,place_detail,scan_stitch.odb))
 $(eval $(call layout_rules,cts,place_detail.odb))
-$(eval $(call layout_rules,route_global,cts.odb))
+# Global route sources the trunk routing hook.
+$(eval $(call layout_rules,route_global,cts.odb,$(TRUNK_ROUTING_HOOK)))
 $(eval $(call layout_rules,route_detail,route_global.odb))
 $(eval $(call layout_rules,eco,route_detail.odb))
 

@@ -132,10 +132,13 @@ proc save_stage {stage} {
   write_def [file join $::build_dir $stage.def]
 }
 
-proc run_hook {name} {
+# A hook that the flow needs stops the stage where it is not set.
+proc run_hook {name {need optional}} {
   set script [setting $name ""]
   if {$script ne ""} {
     source [require_file $script]
+  } elseif {$need eq "required"} {
+    error "the hook $name is not set"
   }
 }
 
@@ -931,6 +934,363 @@ proc join_band_group {} {
     }
   }
   puts "band: $joined cells joined the MAC buffer fence"
+}
+
+# ----------------------------------------------------------------------------
+# Full adders behind input ports
+# ----------------------------------------------------------------------------
+
+# The kit's full adder times its sum output from its own carry output, an
+# arc from output to output. write_timing_model leaves paths through that
+# arc out of a partition's views, which then read such inputs too easy.
+# Each full adder in the combinational fan-out of the matching input ports
+# is rebuilt from gates of the same threshold voltage: an XOR and an XNOR
+# for the inverted sum, a majority gate and an inverter for the inverted
+# carry. Returns the count rebuilt.
+proc split_port_adders {port_pattern} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Combinational fan-out of the ports, up to registers, clock gates and
+  # macros
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $port_pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  if {[llength $pending] == 0} {
+    error "no input port matches $port_pattern"
+  }
+  set seen [dict create]
+  set adders {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+          || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[string match FAx1_* [$master getName]]} {
+        lappend adders $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+
+  foreach inst $adders {
+    set name [$inst getName]
+    if {![regexp {_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavor]} {
+      error "full adder $name has an unknown master"
+    }
+    set nets [dict create]
+    foreach pin {A B CI CON SN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    foreach pin {A B CI} {
+      if {[dict get $nets $pin] eq "NULL"} {
+        error "full adder $name has no net on $pin"
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+
+    if {[dict get $nets SN] ne "NULL"} {
+      set half [odb::dbNet_create $block ${name}_half_sum]
+      set xor [odb::dbInst_create $block [$db findMaster XOR2x1_ASAP7_75t_$flavor] ${name}_half]
+      [$xor findITerm A] connect [dict get $nets A]
+      [$xor findITerm B] connect [dict get $nets B]
+      [$xor findITerm Y] connect $half
+      set xnor [odb::dbInst_create $block [$db findMaster XNOR2x1_ASAP7_75t_$flavor] ${name}_sum]
+      [$xnor findITerm A] connect $half
+      [$xnor findITerm B] connect [dict get $nets CI]
+      [$xnor findITerm Y] connect [dict get $nets SN]
+    }
+    if {[dict get $nets CON] ne "NULL"} {
+      set carry [odb::dbNet_create $block ${name}_carry]
+      set majority [odb::dbInst_create $block [$db findMaster MAJx2_ASAP7_75t_$flavor] ${name}_majority]
+      [$majority findITerm A] connect [dict get $nets A]
+      [$majority findITerm B] connect [dict get $nets B]
+      [$majority findITerm C] connect [dict get $nets CI]
+      [$majority findITerm Y] connect $carry
+      set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$flavor] ${name}_carry_n]
+      [$inverter findITerm A] connect $carry
+      [$inverter findITerm Y] connect [dict get $nets CON]
+    }
+  }
+  puts "adders: [llength $adders] full adders behind $port_pattern rebuilt from gates"
+  return [llength $adders]
+}
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+# A clock net's sink is a buffer of the tree, a partition's clock pin or a
+# leaf (a register, clock gate or macro).
+proc trunk_sink_kind {iterm partition_masters} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {[regexp {^(BUF|INV|HB|CKINV|CLKBUF)} $master]} {
+    return buffer
+  }
+  if {$master in $partition_masters} {
+    return partition
+  }
+  return leaf
+}
+
+# The trunk: every net from a clock port through the tree's buffers whose
+# sinks are buffers or partition clock pins alone, as the clock-trunk report
+# counts it. A net with leaves among its sinks is followed further but is
+# not trunk.
+proc clock_trunk_nets {clock_ports partition_masters} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      error "clock port $port drives no net"
+    }
+    lappend pending [$bterm getNet]
+  }
+  set seen [dict create]
+  set trunk {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set sink_count 0
+    set leaf_count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr sink_count
+      set kind [trunk_sink_kind $iterm $partition_masters]
+      if {$kind eq "leaf"} {
+        incr leaf_count
+      } elseif {$kind eq "buffer"} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+    if {$sink_count > 0 && $leaf_count == 0} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}
+
+# Every cell with a pin on a trunk net: the drivers and the buffers that
+# the trunk feeds, the leaf buffers among them
+proc clock_trunk_cells {trunk_nets} {
+  set cells [dict create]
+  foreach net $trunk_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# Boxes {xMin yMin xMax yMax} of the supply straps on one layer
+proc strap_boxes {layer_name} {
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  if {[llength $boxes] == 0} {
+    error "no supply straps on $layer_name"
+  }
+  return $boxes
+}
+
+# Whether the span x0..x1, y0..y1, widened by margin in y, meets a strap
+proc under_strap {x0 y0 x1 y1 margin boxes} {
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 - $margin < $by1 && $y1 + $margin > $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Rows by their origin's y, each as {xMin xMax orientation}
+proc rows_by_y {} {
+  set rows [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  return $rows
+}
+
+# Spans {xMin xMax} of the fixed cells (taps and the like) by their row's y
+proc fixed_cells_by_row {} {
+  set spans [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $spans
+}
+
+# Whether the span x0..x1 in the row at y meets one of the spans
+proc row_taken {spans y x0 x1} {
+  if {![dict exists $spans $y]} {
+    return 0
+  }
+  foreach span [dict get $spans $y] {
+    if {$x0 < [lindex $span 1] && $x1 > [lindex $span 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A tree buffer under a strap of the lower trunk layer has no via stack up
+# to that layer above its pins, and the detailed router then joins it by a
+# run on the layers below. Each trunk cell that stands under such a strap,
+# or within margin of it, goes to the nearest row clear of every strap, of
+# the fixed cells and of the other trunk cells, keeping its x. All trunk
+# cells are then held FIRM, so that legalization moves other cells out of
+# their way. Returns the count moved.
+proc clear_trunk_cells {cells layer_name margin_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {int(round($margin_um * $dbu))}]
+  # A strap pitch either way holds a clear row wherever rows run
+  set reach [expr {int(10.0 * $dbu)}]
+  set boxes [strap_boxes $layer_name]
+  set rows [rows_by_y]
+  set row_ys [lsort -integer [dict keys $rows]]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Cells clear where they stand are held first
+  set blocked {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[under_strap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin $boxes]} {
+      lappend blocked $inst
+    } else {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  puts "trunk cells: [llength $blocked] of [llength $cells] under $layer_name straps"
+  set taken [fixed_cells_by_row]
+
+  foreach inst $blocked {
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    # Rows within the search reach, nearest first
+    set y_now [$box yMin]
+    set near {}
+    foreach y $row_ys {
+      if {abs($y - $y_now) <= $reach} {
+        lappend near [list [expr {abs($y - $y_now)}] $y]
+      }
+    }
+    set best ""
+    foreach candidate [lsort -integer -index 0 $near] {
+      set y [lindex $candidate 1]
+      set y1 [expr {$y + $height}]
+      if {[under_strap $x0 $y $x1 $y1 $margin $boxes]
+          || [under_strap $x0 $y $x1 $y1 0 $macros]
+          || [row_taken $taken $y $x0 $x1]} {
+        continue
+      }
+      foreach span [dict get $rows $y] {
+        lassign $span row_x0 row_x1 orient
+        if {$row_x0 <= $x0 && $x1 <= $row_x1} {
+          set best [list $y $orient]
+          break
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      error "trunk cell [$inst getName] has no free row clear of the $layer_name straps"
+    }
+    $inst setOrient [lindex $best 1]
+    $inst setLocation $x0 [lindex $best 0]
+    $inst setPlacementStatus FIRM
+    dict lappend taken [lindex $best 0] [list $x0 $x1]
+  }
+  join_band_group
+  detailed_placement
+
+  set left 0
+  foreach inst $cells {
+    set box [$inst getBBox]
+    if {[under_strap [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin $boxes]} {
+      incr left
+    }
+  }
+  if {$left > 0} {
+    error "$left trunk cells are under $layer_name straps after legalization"
+  }
+  return [llength $blocked]
+}
+
+# Legalization with the trunk cells kept clear of the lower trunk layer's
+# straps. A repair may have resized a held cell, so the trunk cells are
+# freed, the design legalized, and the cells then cleared and held again.
+proc legalize_clear_of_straps {} {
+  set trunk_nets [clock_trunk_nets $::trunk_clock_ports $::partition_masters]
+  set cells [clock_trunk_cells $trunk_nets]
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+  join_band_group
+  detailed_placement
+  set layer [lindex [dict get $::clock_trunk_layers $::design] 0]
+  set moved [clear_trunk_cells $cells $layer $::row_height]
+  puts "trunk cells: [llength $trunk_nets] trunk nets, [llength $cells] cells, $moved moved clear of $layer straps"
 }
 
 # ----------------------------------------------------------------------------

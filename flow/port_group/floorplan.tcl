@@ -10,6 +10,11 @@ read_verilog [require_file $netlist]
 link_design $design
 read_constraints
 
+# The MAC transmit ready passes through logic in the cycle to the egress
+# counts, whose adders would leave the views reading it too easy (run PR20:
+# 4.4 ps on mac_tx_tready[1] at SS). Its full adders are rebuilt from gates.
+split_port_adders mac_tx_tready*
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

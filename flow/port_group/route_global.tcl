@@ -5,6 +5,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage cts {slow fast}
+
+# The clock trunk nets keep to the trunk layers, vias and pin access aside.
+# Without it a trial layout joined the clock pin to the tree's root buffer
+# 2 um below it by 1.9 um of M3.
+run_hook TRUNK_ROUTING_HOOK required
+
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir
 

@@ -25,6 +25,9 @@ set target_utilization  0.53
 # moves neither the top's floorplan nor its bumps. The derivation below
 # still runs and reports the utilization at this outline.
 set frozen_die          {149.472 225.180}
+# The clock trunk starts at the clock port; no hardened block ends it.
+set trunk_clock_ports   {clk}
+set partition_masters   {}
 set lanes               4
 set core_margin         1.08
 set x_grid              0.432

@@ -268,8 +268,17 @@ for {set step 0} {$step < $axil_delay_limit} {incr step} {
 }
 puts "axil_clk: $delay_cells delay cells at the root"
 global_connect
-join_band_group
-detailed_placement
+
+# ----------------------------------------------------------------------------
+# Trunk cells clear of the M6 straps
+# ----------------------------------------------------------------------------
+
+# In run TR23 the drivers of the two longest trunk misses stood under an M6
+# strap pair, and the router joined them by 10 um and more of M4 along the
+# strap's edge. Every cell on a trunk net is kept a row clear of the
+# straps of the lower trunk layer, so that its pins reach that layer
+# straight up, at this and every later legalization.
+legalize_clear_of_straps
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -285,8 +294,7 @@ set_dont_use $hold_cells
 # Hold buffers on long nets can push a slew over the limit again
 repair_design -slew_margin $slew_margin
 global_connect
-join_band_group
-detailed_placement
+legalize_clear_of_straps
 check_placement -verbose
 check_supplies on
 

@@ -6,6 +6,11 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage cts {slow fast}
 
+# The clock trunk nets keep to the trunk layers, vias and pin access aside.
+# Global routing's layer range for clock nets does not bind the detailed
+# router, which in run TR23 took 5 trunk nets onto M4 and M5 in part.
+run_hook TRUNK_ROUTING_HOOK required
+
 # ----------------------------------------------------------------------------
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
@@ -31,8 +36,7 @@ file mkdir $report_dir
 set congestion_file [file join $report_dir congestion.rpt]
 file delete -force $congestion_file
 global_route -start_incremental
-join_band_group
-detailed_placement
+legalize_clear_of_straps
 tee -file [file join $report_dir global_route.log] \
   [list global_route -end_incremental -verbose -allow_congestion -congestion_report_file $congestion_file]
 check_placement -verbose

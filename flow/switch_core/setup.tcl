@@ -23,6 +23,8 @@ file mkdir $build_dir
 # Floorplan
 # ----------------------------------------------------------------------------
 set partitions          {u_port_group0 u_port_group1 u_port_group2 u_port_group3}
+set partition_masters   {port_group}
+set trunk_clock_ports   {clk axil_clk}
 set x_grid              0.432
 set row_height          0.27
 set core_margin         1.08
