@@ -26,10 +26,15 @@ endef
 # ----------------------------------------------------------------------------
 # Layout and timing (laypnr)
 # ----------------------------------------------------------------------------
+# Global route holds the clock trunk nets to the trunk layers with laypnr's
+# set_net_routing, in a hook of its own.
+TRUNK_ROUTING_HOOK := tools/trunk_routing.tcl
+
 # $(call layout_run,SCRIPT,LOG,FURTHER SETTINGS)
 define layout_run
 	env LAYOUT_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_LAYOUT) \
-	    PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) $(3) \
+	    PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) \
+	    TRUNK_ROUTING_HOOK=$(CURDIR)/$(TRUNK_ROUTING_HOOK) $(3) \
 	  laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(2) \
 	  $(1) > /dev/null || { tail -20 $(2); exit 1; }
 endef
