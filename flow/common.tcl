@@ -1407,6 +1407,7 @@ proc cell_flavor {master_name} {
 # pin gets a strong buffer beside it. The routed detours of the strip's
 # nets, not their drivers' place, set these slews, so a stronger driver
 # mends them without the new stages that a repair by wire length adds.
+set ::eco_port_buffers 0
 proc strengthen_slew_drivers {pins} {
   set block [ord::get_db_block]
   set changed 0
@@ -1414,6 +1415,36 @@ proc strengthen_slew_drivers {pins} {
   foreach pin $pins {
     regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name
     set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+
+    # An input port drives the long wire with the driver that the SDC
+    # gives it, and timing repair can leave the port's buffer by a far
+    # register. A strong buffer at the port takes the wire over; the port's
+    # own wire to it stays kept.
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port $bterm
+      }
+    }
+    if {$port ne ""} {
+      if {[$net getName] in $drivers} {
+        continue
+      }
+      lappend drivers [$net getName]
+      set box [$port getBBox]
+      set kept [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      incr ::eco_port_buffers
+      insert_buffer -net [get_nets [$net getName]] \
+        -buffer_cell [get_lib_cells */BUFx4f_ASAP7_75t_SL] \
+        -location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+        -buffer_name eco_port_buffer_$::eco_port_buffers -net_name eco_port_net_$::eco_port_buffers
+      $net setDoNotTouch $kept
+      puts "eco: [$port getName] drives a slew miss at $pin, buffered at the port"
+      incr changed
+      continue
+    }
     if {[$net isDoNotTouch]} {
       continue
     }

@@ -42,6 +42,14 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0} {
   puts "eco: nothing to repair"
 }
 
+# A slew miss that the rounds leave stops the stage, since the layout would
+# fail sign-off's electrical check.
+extract_parasitics -for_timing -ext_model_file $rules
+set slew_left [slew_violators]
+if {[llength $slew_left] > 0} {
+  error "eco: [llength $slew_left] slew misses left after the ECO: [join [lrange $slew_left 0 9] {, }]"
+}
+
 save_stage eco
 write_db  [file join $build_dir final.odb]
 write_def [file join $build_dir final.def]
