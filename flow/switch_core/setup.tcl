@@ -116,8 +116,12 @@ set core_delay_spacing     8.0
 
 # axil_clk's source latency is 30 to 120 ps, 75 ps on the mean.
 set axil_source_offset     75
-set axil_coarse_cell       HB4xp67_ASAP7_75t_R
-set axil_coarse_step       100
+# The coarse cell drives a trunk wire of about 8 um on M6 and M7. The RVT
+# delay cell reached 60.3 ps at the next cell's input at SS (clock
+# transition limit 60 ps); the LVT one has a fifth less output transition
+# at that load and about 90 ps of delay there.
+set axil_coarse_cell       HB4xp67_ASAP7_75t_L
+set axil_coarse_step       90
 set axil_fine_cell         BUFx4_ASAP7_75t_L
 set axil_fine_step         25
 set axil_delay_limit       12
