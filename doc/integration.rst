@@ -509,6 +509,16 @@ every arc. The source latency of ``axil_clk`` is not part of the views, so the
 chip's own clock timing supplies it. The clock tree paths of the views carry
 no derate.
 
+The kit's full adder times its inverted sum from its own carry output, an
+arc from one output pin to another, and the written timing model leaves
+paths through such an arc out. The MAC transmit ready is the one port whose
+path runs through logic in its cycle, to the egress counts, so the
+partition's floorplan stage rebuilds the 32 full adders in the fan-out of
+the four ``mac_tx_tready`` inputs from an XOR, an XNOR, a majority gate and
+an inverter each. Every other port is registered at the partition's edge.
+``make check-view-ports`` compares each port's arcs in the views with the
+timer on the delivered netlist and parasitics.
+
 The netlist leaves out the tap, fill and decap cells. The SPEF of
 ``switch_core`` covers the top's own nets, and each partition instance takes
 the SPEF of ``port_group`` under its instance path. The kit's extraction rules

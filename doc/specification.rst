@@ -401,6 +401,13 @@ to the four lanes. ``axil_clk`` has a short trunk on M6 and M7 from its pin,
 next to ``clk``, to the AXI4-Lite slave. Clock wire from the root to the last
 buffer level stays on the trunk layers, apart from vias and pin access.
 
+Two rules of the flow keep it there. Global routing gives each level's trunk
+nets its trunk layers in both routers, pin access aside. At the top, every
+cell with a pin on a trunk net stands at least one row clear of the M6
+supply straps, whose pairs cover 0.672 um of every 4.32 um, because no via
+stack reaches M6 over a pin under a strap. The tree's cells are moved clear
+at each legalization from the tree on and are then held in place.
+
 7. Timing budgets
 =================
 
