@@ -16,7 +16,10 @@ sign-off subset with power and drop as well, and TR21 stands for trials of the
 tree stage alone, which gave only clock offsets. PR21 and TR24 are the release runs
 on the layouts of PR20 and TR23, and TR25 is a reroute of the top's trunk nets
 on a copy of TR23's database, judged by the clock-trunk report alone. PM1 and TM1 ran the bench, coverage and
-mutant checks alone. A trial's
+mutant checks alone. TR26 to TR28, PR22, PR23, PR25 and TR31 give the flow's own
+extraction after the ECO; PR24 is a whole sign-off whose figures were lost with
+the machine (only its verdict is known), TR29 the flow's figure of the same
+build, and PR26 and TR30 sign-off subsets (parasitics, slack, electrical). A trial's
 commit is the one it ran on top of, and its change is given in the record;
 TR19's DRC column gives the router's violations when it was stopped.
 
@@ -63,4 +66,17 @@ TR24  7a1fcfb       switch_core  release run      +2.0      0         +12.0     
 TR25  7a1fcfb       switch_core  ECO (trial)      --        --        --        --        0      --           r9_trunk_trial.rst
 PM1   cc848a0       port_group   bench, mutants   --        --        --        --        --     --           r10_mutant_runs.rst
 TM1   cc848a0       switch_core  bench, mutants   --        --        --        --        --     --           r10_mutant_runs.rst
+TR26  505185a       switch_core  ECO (trial)      -5.9      --        +10.8     0         --     --           r11_trunk_and_adders.rst
+PR22  505185a       port_group   ECO (trial)      +2.2      0         +9.6      0         --     --           r11_trunk_and_adders.rst
+TR27  505185a       switch_core  ECO (trial)      -5.1      --        +10.9     0         --     --           r11_trunk_and_adders.rst
+PR23  505185a       port_group   ECO (trial)      +2.4      0         +9.6      0         --     --           r11_trunk_and_adders.rst
+TR28  505185a       switch_core  ECO (trial)      +0.3      0         +10.4     0         --     --           r11_trunk_and_adders.rst
+PR24  1ddda3f       port_group   sign-off         --        --        --        0         0      --           r11_trunk_and_adders.rst
+TR29  6ca6fe0       switch_core  ECO              +0.1      0         --        0         --     --           r11_trunk_and_adders.rst
+PR25  1ddda3f       port_group   ECO (trial)      +2.4      0         +9.6      0         --     --           r11_trunk_and_adders.rst
+PR26  63ced6c       port_group   sign-off subset  +3.1      0         +9.1      0         --     --           r11_trunk_and_adders.rst
+TR30  63ced6c       switch_core  sign-off subset  +4.2      0         +11.3     0         --     --           r11_trunk_and_adders.rst
+TR31  92f3d90       switch_core  ECO (trial)      -3.7      --        +11.6     0         --     --           r11_trunk_and_adders.rst
+PR27  1dba0a5       port_group   sign-off         +3.1      0         +9.1      0         0      60,002       r12_clean_run.rst
+TR32  1dba0a5       switch_core  sign-off         +0.4      0         +11.6     0         0      74,778       r12_clean_run.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
