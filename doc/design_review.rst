@@ -369,10 +369,11 @@ below with their fixes.
 ===============================
 
 The project's own checks on the layouts of TR11 and PR14 showed
-four more faults (R26 to R29), and the release candidate of TR20 three more
-(R30 to R32). Five of them changed the design, and two stay open. They are
-given in the table below with their fixes (runs/r5_closure.rst and
-runs/r7_grid_and_branch.rst).
+four more faults (R26 to R29), the release candidate of TR20 three more
+(R30 to R32), and the layouts after release 1.0 three more (R33 to R35).
+Nine of them changed the design, and one stays open. They are given in
+the table below with their fixes (runs/r5_closure.rst,
+runs/r7_grid_and_branch.rst and runs/r11_trunk_and_adders.rst).
 
 .. list-table::
    :header-rows: 1
@@ -401,12 +402,14 @@ runs/r7_grid_and_branch.rst).
        ``mac_tx_tready[0]`` 12.1 ps easier than the timer on the delivered
        netlist, and the top's sign-off read those paths as easy.
      - High
-     - Open. Without full adders the views agree with the timer, but the
-       top then did not route (runs PR18 and TR19), so the partition keeps
-       them. Flat timing, on the partition's own netlist, judges these
-       paths.
-     - ``make check-view-ports`` and ``make flat-timing`` on the release
-       run.
+     - The partition's floorplan stage rebuilds the 32 full adders in the
+       fan-out of the four ``mac_tx_tready`` inputs from an XOR, an XNOR, a
+       majority gate and an inverter each, of the same threshold voltage;
+       the other full adders stay (4ac5e59). Leaving out every full adder
+       (PR18) had grown the partition until the top did not route (TR19).
+     - ``make check-view-ports``: no miss among 1,103 ports at SS, TT and
+       FF, trial PR22 and the clean run PR27
+       (runs/r11_trunk_and_adders.rst).
    * - R28
      - The MAC transmit ready, the one MAC input that passes through logic
        in its cycle, had the default RVT BUFx2 as its port buffer, 39.5 ps
@@ -450,3 +453,34 @@ runs/r7_grid_and_branch.rst).
        -9.6 ps at SS and +15.9 ps at FF (TR22); no choice of delay cells
        closes the gap between SS and FF (runs/r7_grid_and_branch.rst).
      - ``make clock-balance``; flat timing judges the paths that cross.
+   * - R33
+     - Where a tree buffer of the top stood under a pair of M6 supply
+       straps, no via stack reached M6 over its pin, and the detailed
+       router left global routing's M6 and M7 guides: 5 of 54 trunk nets
+       carried clock wire on M4 and M5, the longest 31.0 um (TR23).
+     - Medium
+     - Every cell on a trunk net is moved to a row clear of the straps at
+       each legalization from the tree on and then held, and both levels'
+       trunk nets are given their trunk layers in both routers (4ac5e59,
+       6ca6fe0).
+     - ``make clock-trunk``: no miss at either level, trials PR23 and TR28
+       and the clean run (runs/r11_trunk_and_adders.rst).
+   * - R34
+     - The port ``mac_rx_tdata[54]`` drove 112 um of wire to a buffer that
+       timing repair had placed beside its far register, 160 ps of
+       transition at the port and 181 ps at the buffer at SS; the ECO's
+       slew round resized only the buffer (PR24).
+     - Medium
+     - The ECO buffers an input port whose own wire misses the slew limit,
+       and stops where any slew miss is left after its rounds (63ced6c).
+     - Sign-off's electrical check of the partition, PR25 and the clean
+       run.
+   * - R35
+     - With the axil_clk delay cells held to rows clear of the straps and
+       their nets on M6 and M7, the RVT ``HB4xp67`` drove its trunk wire to
+       60.3 ps at the next cell at SS, against the 60 ps clock transition
+       limit (TR30).
+     - Low
+     - The coarse delay cells are the LVT ``HB4xp67`` (c7316eb).
+     - ``make clock-transition``: 54.6 ps at SS on TR31's layout
+       (runs/r11_trunk_and_adders.rst).

@@ -13,12 +13,12 @@ the long-life grade applied. Its ports and registers are given in the
 interface document (Amsonia-SWC switching core: interface). The chip must
 provide the placement, clocks, resets, supplies and port timing given here.
 
-Measured figures come from the layouts of release 1.0, runs TR23 (top) and
-PR20 (partition) at commit 7a1fcfb, where they name those runs. The release
-runs TR24 and PR21 measured the same figures again. The sign-off command
-passes on these layouts, but the block is not signed off, for the three
-project checks of section 10. The partition's layout and figures are the
-same as those of run PR19 (commit 78d6841). Figures that name runs TR20,
+Measured figures come from the layouts of runs TR32 (top) and PR27
+(partition) at commit 1dba0a5, one ``make signoff`` from a clean checkout,
+where they name those runs. The sign-off command passes on these layouts,
+but the block is not signed off, for the one project check of section 10
+that fails (clock balance). Release 1.0 (commit 7a1fcfb, runs TR23 and
+PR20) is an earlier layout, with its figures in its own record. Figures that name runs TR20,
 TR11 (commit 762c8f7) and PR14 (commit 76f305d) are of earlier layouts,
 whose outline, pins and scan chains the released layouts keep. The top's
 grid and clock branch changed after TR20 (sections 5.3 and 8.2).
@@ -224,21 +224,22 @@ at an ideal edge. The views' tables give the growth with the input
 transition, about 10 ps at SS for a 40 ps edge.
 
 ========  ======  =======================  ============================
-Clock     Corner  Sign-off mean (TR23)     Liberty tree paths (TR23)
+Clock     Corner  Sign-off mean (TR32)     Liberty tree paths (TR32)
 ========  ======  =======================  ============================
-core_clk  SS      403.4 ps                 340.1 to 390.6 ps
-core_clk  TT      297.2 ps                 269.7 to 311.2 ps
-core_clk  FF      245.7 ps                 221.2 to 272.7 ps
-axil_clk  SS      480.0 ps                 372.4 to 387.5 ps
-axil_clk  TT      348.3 ps                 259.7 to 270.5 ps
-axil_clk  FF      282.1 ps                 197.2 to 205.8 ps
+core_clk  SS      404.9 ps                 341.4 to 390.7 ps
+core_clk  TT      296.8 ps                 266.3 to 307.9 ps
+core_clk  FF      243.9 ps                 216.7 to 268.4 ps
+axil_clk  SS      479.8 ps                 372.7 to 389.5 ps
+axil_clk  TT      354.4 ps                 266.1 to 277.9 ps
+axil_clk  FF      291.1 ps                 206.5 to 215.9 ps
 ========  ======  =======================  ============================
 
 The layout builds the ``axil_clk`` latency up with six delay cells at its
-root (two HB4 and four BUFx4 in a column 8 um apart, run TR23), so that its
+root (three LVT HB4 and three BUFx4 in a column about 8 um apart, each a
+row clear of the M6 straps, run TR32), so that its
 insertion delay matches the mean of ``core_clk`` and the offset at the ports
 reaches the registers unchanged. The clock transition at the registers is at
-most 36.4 ps at TT (sign-off, TR23).
+most 37.0 ps at TT (sign-off, TR32).
 
 5.3 Partition clock pins
 ------------------------
@@ -250,21 +251,21 @@ and a buffer midway between each pair, all BUFx24, with the same lengths of
 wire to every pin. Seven SLVT delay cells (BUFx4 and BUFx2) before the top's
 own tree root bring the top's registers to the partitions' mean at SS. The
 arrivals at the four pins, from the routed top and sign-off's parasitics
-with the grade's derates (``make clock-balance``, run TR23), are given in
+with the grade's derates (``make clock-balance``, run TR32), are given in
 the table below.
 
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 Corner  Pin 0    Pin 1    Pin 2    Pin 3    Spread  Mean   Assumed by    Offset
                                                            the views
 ======  =======  =======  =======  =======  ======  =====  ============  ========
-SS      169.7    168.9    169.1    168.3    1.4     169.0  178.6         -9.6
-TT      132.8    132.1    132.3    131.5    1.2     132.2  126.2         +6.0
-FF      115.9    115.1    115.4    114.6    1.2     115.3  99.3          +15.9
+SS      169.9    168.7    167.2    165.9    4.0     167.9  179.5         -11.6
+TT      133.5    132.2    130.9    129.6    3.9     131.6  125.5         +6.0
+FF      116.7    115.5    114.3    113.0    3.7     114.9  97.5          +17.4
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 
 All figures are in ps. The assumed latency is the mean arrival at the top's
-registers less the partition's own insertion at that corner (224.8 ps at
-SS, 171.0 ps at TT and 146.3 ps at FF). The spread meets its 5 ps aim at
+registers less the partition's own insertion at that corner (225.3 ps at
+SS, 171.3 ps at TT and 146.4 ps at FF). The spread meets its 5 ps aim at
 every corner, but the mean does not. The partitions' registers are clocked
 through the branch's wire and the partition's own tree, which scale less
 from SS to FF than the top's tree and delay cells, all of them cells, so a
@@ -272,11 +273,11 @@ mean that matches at SS leaves the partitions' registers later than the
 top's at FF; no choice of delay cells closes that gap
 (runs/r7_grid_and_branch.rst). The layout aims at SS, where the MAC inputs
 into the partitions are timed against the top's mean, and its estimate at
-the tree stage ran about 15 ps off the routed arrival there. The
-partitions' registers therefore stand 9.6 ps before the top's at SS and 6.0
-and 15.9 ps after them at TT and FF. Flat timing across the hierarchy
-passes at every corner and mode with this offset (setup +2.1 ps at SS, hold
-+9.2 ps at FF, run TR23).
+the tree stage runs off the routed arrival there (about 15 ps in run TR23).
+The partitions' registers therefore stand 11.6 ps before the top's at SS
+and 6.0 and 17.4 ps after them at TT and FF. Flat timing across the
+hierarchy passes at every corner and mode with this offset (setup +1.6 ps
+at SS, hold +9.1 ps at FF, run TR32).
 
 6. Resets
 =========
@@ -435,9 +436,9 @@ on top of it.
 ===========  =====  ===============  =============================  ===================
 Level        Share  At 0.63 V        Measured (estimate)            Run, analysis
 ===========  =====  ===============  =============================  ===================
-port_group   0.6%   3.8 mV per rail  0.33% (2.28 mV), worst rail    PR20, sign-off
-switch_core  1.4%   8.8 mV per rail  VDD 0.86% (6.04 mV), VSS       TR23, sign-off
-                                     1.05% (7.33 mV)
+port_group   0.6%   3.8 mV per rail  0.34% (2.40 mV), worst rail    PR27, sign-off
+switch_core  1.4%   8.8 mV per rail  VDD 0.87% (6.06 mV), VSS       TR32, sign-off
+                                     1.05% (7.36 mV)
 ===========  =====  ===============  =============================  ===================
 
 The partition's figure takes its 52 M6 pin shapes per rail as ideal
@@ -558,40 +559,30 @@ The state of the two sets is given in the table below.
 ===========  ======  ==============================================================
 Level        Run     Read-back
 ===========  ======  ==============================================================
-port_group   PR20    Every check at SS, TT and FF passed, manifest written
-switch_core  TR23    Every check at SS, TT and FF passed, manifest written
+port_group   PR27    Every check at SS, TT and FF passed, manifest written
+switch_core  TR32    Every check at SS, TT and FF passed, manifest written
 ===========  ======  ==============================================================
 
 10. Known limits
 ================
 
-The limits below are open on the layouts of release 1.0 (runs PR20 and
-TR23, commit 7a1fcfb). Each names the run that showed it.
+The limits below are open on the layouts of runs PR27 and TR32 (commit
+1dba0a5). Each names the run that showed it.
 
-- The block is not signed off. The sign-off command passed at both levels,
-  in the whole runs PR20 and TR23 and in the release runs PR21 and TR24,
-  but three of the project's own checks fail: clock balance, clock trunk
-  and the partition's view arcs (the items below). They stand in the
-  block's pending list with their figures.
-- The partition's timing views leave out paths through a full adder's
-  carry-to-sum arc, so the SS view reads the setup of ``mac_tx_tready[1]``
-  4.4 ps easier than the timer on the delivered netlist (PR20). A chip
-  session that times the MAC ready through the top's view inherits this.
-  Flat timing, which reads the partition's own netlist, passes these paths
-  (section 5.3).
-- The partition keeps +4.4 ps of setup on its top-facing inputs and +8.4 ps
-  on its MAC inputs at SS (PR20); at the top the MAC ready into partition 3
-  keeps +2.0 ps (TR23).
-- The partitions' registers stand 9.6 ps before the top's at SS and 6.0
-  and 15.9 ps after them at TT and FF (section 5.3, TR23).
-- The clock trunk report finds five nets of the top's tree with clock wire
-  off the trunk layers of section 11.2, the longest 31.0 um, and 97.7% of
-  the trunk wire on M6 and M7 (TR23). The partition has no miss, with all
-  of its trunk wire on M5 and M6 (PR20). Two of these buffers stand under a
-  pair of M6 supply straps, which keeps the router from M6 above their pins
-  (trial TR25).
+- The block is not signed off. The sign-off command passed at both levels
+  in the clean run PR27 and TR32, and every project check but one passed;
+  the partitions' registers stand off the latency that the views assume
+  (the item below). It stands in the block's pending list with its
+  figures. No release run has been made on these layouts.
+- The partitions' registers stand 11.6 ps before the top's at SS and 6.0
+  and 17.4 ps after them at TT and FF (section 5.3, TR32).
+- The margins at SS are thin: the top keeps +0.4 ps of setup, on a
+  policing request from partition 2 into the policer, and the paths that
+  cross into the partitions keep +1.6 ps in flat timing (TR32); the
+  partition keeps +3.1 ps on its top-facing inputs and +12.3 ps on its MAC
+  inputs in its own run (PR27).
 - Sign-off's DRC draws a share of each die's windows (69 of 345 in the
-  partition, PR20, and 410 of 2,048 at the top, TR23); the other windows
+  partition, PR27, and 410 of 2,048 at the top, TR32); the other windows
   were not checked.
 - A chip session that sources the grade applies its cell derates again to the
   delay arcs of the block's Liberty views, which already carry the derates of
