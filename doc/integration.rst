@@ -573,7 +573,8 @@ The limits below are open on the layouts of runs PR27 and TR32 (commit
   in the clean run PR27 and TR32, and every project check but one passed;
   the partitions' registers stand off the latency that the views assume
   (the item below). It stands in the block's pending list with its
-  figures. No release run has been made on these layouts.
+  figures. The partition's release run on its layout passed (PR28); the
+  top's has not been made.
 - The partitions' registers stand 11.6 ps before the top's at SS and 6.0
   and 17.4 ps after them at TT and FF (section 5.3, TR32).
 - The margins at SS are thin: the top keeps +0.4 ps of setup, on a

@@ -79,4 +79,5 @@ TR30  63ced6c       switch_core  sign-off subset  +4.2      0         +11.3     
 TR31  92f3d90       switch_core  ECO (trial)      -3.7      --        +11.6     0         --     --           r11_trunk_and_adders.rst
 PR27  1dba0a5       port_group   sign-off         +3.1      0         +9.1      0         0      60,002       r12_clean_run.rst
 TR32  1dba0a5       switch_core  sign-off         +0.4      0         +11.6     0         0      74,778       r12_clean_run.rst
+PR28  38ec512       port_group   release run      +3.1      0         +9.1      0         0      60,002       r12_clean_run.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

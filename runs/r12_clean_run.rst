@@ -2,9 +2,9 @@
 .. r12_clean_run.rst   Whole sign-off of both levels from a clean checkout
 .. ===========================================================================
 
-=====================================================
-Runs PR27 and TR32: clean make signoff of 1dba0a5
-=====================================================
+==============================================================
+Runs PR27, TR32 and PR28: clean make signoff of 1dba0a5
+==============================================================
 
 Commit 1dba0a5 was cloned into an empty folder, with build/ linked to an
 empty folder under /var/cache, and ``make signoff SIGNOFF_FLAGS="--record -j
@@ -138,11 +138,28 @@ TR23, and the spread grew from 1.4 to 4.0 ps, still within its 5 ps aim.
 The cause and the three attempts on the mean are given in
 runs/r7_grid_and_branch.rst, section 3.
 
-4. Not run
+4. Release run of the partition
+===============================
+
+After the run above, the same clone was brought to commit 38ec512, which
+holds this run's runs/signoff.csv and changes no design, script or view,
+and ``signoff run signoff/port_group.toml --release -j 10 --out
+build/signoff_release/port_group`` was run on the same build, in 24 minutes,
+beside a CI run (run PR28). It ended:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS port_group: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared the run's figures with runs/signoff.csv and found
+all 16 equal.
+
+5. Not run
 ==========
 
-* No release run (``signoff run signoff/NAME.toml --release``) was made on
-  these layouts. Release 1.0 stays commit 7a1fcfb with the layouts of PR20
-  and TR23 (runs/r8_release_run.rst).
+* No release run of the top was made on these layouts; it takes about two
+  hours. Release 1.0 stays commit 7a1fcfb with the layouts of PR20 and TR23
+  (runs/r8_release_run.rst).
 * The mutant survivors were not taken up again; they are those of PM1 and
   TM1 (runs/r10_mutant_runs.rst).

@@ -26,7 +26,7 @@ rests on their timing or power is an estimate.
 |---|---|---|---|
 | Throughput, sustained workload | at least 15.0 beats per cycle | 15.728 | bench `+test=workload`, PR27 |
 | Policing verdict latency | at most 9 cycles | 8 | bench `+test=latency`, PR27 |
-| Partition sign-off, every check | SIGNOFF PASS | PASS (29 checks) | PR27 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS (29 checks); release run PASS (30 checks, 16 of 16 figures equal) | PR27, PR28 |
 | Partition setup slack | no negative slack | +3.1 ps at SS (+62.9 TT, +84.1 FF); MAC inputs +12.3 ps | PR27 |
 | Partition hold slack | no negative slack | +9.1 ps worst (FF) | PR27 |
 | Partition static drop | at most 0.6% | 0.34% VDD, 0.18% VSS (estimate) | PR27 |
@@ -62,8 +62,9 @@ The design is not signed off. The sign-off command passes at both levels:
 one `make signoff` from a clean checkout of 1dba0a5 gave SIGNOFF PASS for
 the partition (PR27, 29 checks) and for the top (TR32, 30 checks), and every
 one of the project's own checks passed except clock balance, which stands
-in signoff/pending with its figure and cause. Release 1.0 (7a1fcfb) is
-unchanged; no release run has been made on the layouts of 1dba0a5.
+in signoff/pending with its figure and cause. The partition's release run
+on the same layout passed (PR28, 30 checks); the top's was not made. Release
+1.0 (7a1fcfb) is unchanged.
 
 Closed in the last runs (runs/r11_trunk_and_adders.rst):
 
@@ -107,7 +108,7 @@ Open, in signoff/pending where a project check fails:
   the design by the project's own miter, which the command's proof does not
   finish (runs/r10_mutant_runs.rst). Proofs of 16, 101 and 105 gave no
   answer. The rates pass their limits.
-- No release run (`--release`) has been made on these layouts.
+- No release run (`--release`) of the top has been made on these layouts.
 
 RTL freeze: the RTL is frozen at 58df573; nothing in the RTL has changed since.
 The die was 623.808 x 311.850 um at freeze and is 632.448 x 316.170 um,
