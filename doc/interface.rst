@@ -157,8 +157,8 @@ At its first beat a frame is admitted when the port's bit in RX_ENABLE is set,
 the port has a free frame descriptor, and its 2 KB input buffer has room for a
 frame of 1,518 bytes. Otherwise the whole frame is discarded. Each port has
 DESC_DEPTH descriptors (4). Buffer space is freed word by word as the frame
-is read out or skipped, and the descriptor once the frame has been sent or
-dropped. Freeing the space only when the whole frame has gone would leave room
+is read out or skipped, and the descriptor once the frame has been sent, or
+dropped and skipped. Freeing the space only when the whole frame has gone would leave room
 for less than one frame of backlog behind the 1,518-byte admission rule, and
 the sustained workload would then lose whole frames at admission.
 
@@ -197,10 +197,13 @@ and one per two cycles when they all fall in one bank. The bank of link ID n is
 
 A background scrub visits every entry in the table cycles that lookups and
 register accesses leave free, and at least one entry in every 64 cycles under
-any load, so a round of the table takes at most about 65,536 cycles. Where an entry's account credit lies in the past
-(``T - C`` is between 0 and 2^20 - 1 modulo 2^21), the scrub sets it to ``T``.
-This changes no verdict, and keeps the credit of a link that has been silent
-for a long time from wrapping round.
+any load, so a round of the table takes at most about 65,536 cycles. Where an
+entry's account credit lies at least 2^19 ticks in the past (``T - C`` is
+between 2^19 and 2^20 - 1 modulo 2^21), the scrub sets it to ``T - 2^19``
+modulo 2^21. A lookup issues within a few hundred cycles of its link ID beat,
+so the credit that it meets lies in the past for its arrival time before and
+after the scrub. This changes no verdict and no new credit, and keeps the
+credit of a link that has been silent for a long time from wrapping round.
 
 2.4 Output arbitration
 ----------------------

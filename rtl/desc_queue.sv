@@ -162,7 +162,9 @@ module desc_queue #(
 
   // Buffer space is freed behind the reader, so a frame being sent gives
   // back its beats as they are read. Everything before the first beat the
-  // reader still needs may be overwritten.
+  // reader still needs may be overwritten. An entry retires only once the
+  // reader has passed it, so an entry at the reader's index that is not
+  // valid, or valid and passed, means that no stored beat is still needed.
   // The needed word only moves forward, so it is taken a cycle late, which
   // errs on the safe side.
   logic [8:0] needed_word;
@@ -344,13 +346,14 @@ module desc_queue #(
   logic [4:0] refused_pending;
   logic       refused_emit;
 
-  // Outcome of the head frame
+  // Outcome of the head frame. The head retires once it has ended, its
+  // outcome is known and the reader has passed it (read out or skipped).
   always_comb begin
     head_fragment = entry_ended[head] && !entry_id[head];
     head_sent = entry_granted[head] && (sent_pending != 2'd0);
     head_decided = entry_short[head] || (entry_verdict[head] && !entry_accept[head])
                    || entry_discard[head] || head_sent;
-    retire = entry_valid[head] && entry_ended[head]
+    retire = entry_valid[head] && entry_ended[head] && entry_fetched[head]
              && (head_fragment || (entry_id[head] && entry_verdict[head] && head_decided));
     head_police = !entry_short[head] && !entry_accept[head];
     head_error = entry_short[head] || (!head_police && entry_fault[head]);

@@ -260,8 +260,9 @@ module policer #(
   // cycles without one it goes ahead of the lookups once, and that scrub's
   // write-back is reserved. A free-cycle scrub whose write yields to a read
   // of its bank is issued again from that entry. A round of the table
-  // therefore takes at most about 1,024 x 64 cycles, far inside the 2^20
-  // ticks after which a silent link's credit would read as in the future.
+  // therefore takes at most about 1,024 x 64 cycles, which with the 2^19
+  // ticks of a stale credit stays inside the 2^20 ticks after which a
+  // silent link's credit would read as in the future.
   localparam int SCRUB_WAIT = 63;
 
   logic [5:0] scrub_wait;
@@ -459,6 +460,7 @@ module policer #(
   // The select then drives no 64-bit fan-out in front of the adders.
   typedef struct packed {
     logic        credit_past;
+    logic        credit_stale;
     logic        gap_met;
     logic [20:0] new_credit;
   } account_t;
@@ -467,15 +469,23 @@ module policer #(
   // for d < 0 exactly when the 21-bit sum of d and B carries. That carry is
   // bit 21 of t - C + B corrected by the carry out of t - C, so both sums
   // are formed in parallel rather than in series.
+  // A credit is stale when d lies between 2^19 and 2^20 - 1. The scrub moves
+  // only a stale credit, and to T - 2^19. A lookup issues a few hundred
+  // cycles at most after its link ID beat, and a tick is at least a cycle,
+  // so every stamp t still waiting lies after T - 2^19: both the old and
+  // the moved credit are in the past for it, and its verdict and new credit
+  // t + B stand. A silent link's credit stays within 2^19 plus one round of
+  // the table behind T, well inside 2^20.
   function automatic account_t account(input logic [20:0] arrival, input logic [13:0] gap,
                                        input logic [20:0] credit);
-    logic [1:0]  difference_top;
+    logic [2:0]  difference_top;
     logic        window_carry;
     account_t    result;
-    difference_top = 2'(({1'b0, arrival} + {1'b0, ~credit} + 22'd1) >> 20);
+    difference_top = 3'(({1'b0, arrival} + {1'b0, ~credit} + 22'd1) >> 19);
     window_carry = 1'(({2'b0, arrival} + {2'b0, ~credit} + 23'd1 + {9'b0, gap}) >> 21);
-    result.credit_past = !difference_top[0];
-    result.gap_met = (gap == 14'd0) | result.credit_past | (window_carry ^ difference_top[1]);
+    result.credit_past = !difference_top[1];
+    result.credit_stale = !difference_top[1] & difference_top[0];
+    result.gap_met = (gap == 14'd0) | result.credit_past | (window_carry ^ difference_top[2]);
     result.new_credit = result.credit_past ? arrival + {7'b0, gap} : credit + {7'b0, gap};
     return result;
   endfunction
@@ -501,12 +511,12 @@ module policer #(
     accept = lookup & s3_in_range & word[63] & (|word[62:47]) & entry_account.gap_met;
 
     wb_word_next = word;
-    wb_write_next = !scrub || entry_account.credit_past;
+    wb_write_next = !scrub || entry_account.credit_stale;
     if (accept) begin
       wb_word_next[20:0] = entry_account.new_credit;
     end
-    if (scrub && entry_account.credit_past) begin
-      wb_word_next[20:0] = s3_time;
+    if (scrub && entry_account.credit_stale) begin
+      wb_word_next[20:0] = {s3_time[20:19] - 2'd1, s3_time[18:0]};
     end
   end
 
