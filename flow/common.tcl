@@ -1039,12 +1039,17 @@ proc split_port_adders {port_pattern} {
 # Clock trunk
 # ----------------------------------------------------------------------------
 
-# A clock net's sink is a buffer of the tree, a partition's clock pin or a
-# leaf (a register, clock gate or macro).
+# A clock net's sink is a buffer of the tree, a clock gate, a partition's
+# clock pin or a leaf (a register or macro). A gate with more sinks than one
+# cluster drives buffers of its own, so its output is followed like a
+# buffer's.
 proc trunk_sink_kind {iterm partition_masters} {
   set master [[[$iterm getInst] getMaster] getName]
   if {[regexp {^(BUF|INV|HB|CKINV|CLKBUF)} $master]} {
     return buffer
+  }
+  if {[regexp {^ICG} $master]} {
+    return gate
   }
   if {$master in $partition_masters} {
     return partition
@@ -1052,10 +1057,10 @@ proc trunk_sink_kind {iterm partition_masters} {
   return leaf
 }
 
-# The trunk: every net from a clock port through the tree's buffers whose
-# sinks are buffers or partition clock pins alone, as the clock-trunk report
-# counts it. A net with leaves among its sinks is followed further but is
-# not trunk.
+# The trunk: every net from a clock port through the tree's buffers and
+# clock gates whose sinks are buffers, gates or partition clock pins alone,
+# as the clock-trunk report counts it. A net with leaves among its sinks is
+# followed further but is not trunk.
 proc clock_trunk_nets {clock_ports partition_masters} {
   set block [ord::get_db_block]
   set pending {}
@@ -1085,7 +1090,7 @@ proc clock_trunk_nets {clock_ports partition_masters} {
       set kind [trunk_sink_kind $iterm $partition_masters]
       if {$kind eq "leaf"} {
         incr leaf_count
-      } elseif {$kind eq "buffer"} {
+      } elseif {$kind in {buffer gate}} {
         foreach output [[$iterm getInst] getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

@@ -13,6 +13,7 @@ from pathlib import Path
 import odb
 
 BUFFER_MASTER = re.compile(r"^(BUF|INV|HB|CKINV|CLKBUF)")
+GATE_MASTER = re.compile(r"^ICG")
 
 
 class Miss(Exception):
@@ -63,6 +64,8 @@ def sink_kind(iterm, partitions):
     master = iterm.getInst().getMaster().getName()
     if BUFFER_MASTER.match(master):
         return "buffer"
+    if GATE_MASTER.match(master):
+        return "gate"
     if master in partitions:
         return "partition"
     return "leaf"
@@ -76,8 +79,9 @@ def driven_net(inst):
 
 
 def trunk_nets(block, clock_ports, partitions):
-    """Nets from each clock port through buffers and inverters whose sinks
-    are buffers, inverters or partition clock pins alone."""
+    """Nets from each clock port through buffers, inverters and clock gates
+    whose sinks are buffers, inverters, gates or partition clock pins alone.
+    A gate with more sinks than one cluster drives buffers of its own."""
     roots = []
     for port in clock_ports:
         bterm = block.findBTerm(port)
@@ -102,7 +106,7 @@ def trunk_nets(block, clock_ports, partitions):
             leaf_count += 1
         # A net with both kinds still feeds a deeper level, which is followed.
         for iterm, kind in zip(sinks, kinds):
-            if kind == "buffer":
+            if kind in ("buffer", "gate"):
                 output = driven_net(iterm.getInst())
                 if output is not None:
                     pending.append(output)
