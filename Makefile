@@ -514,6 +514,21 @@ clock-trunk: $(BUILD_DIR)/final.def
 	openroad -python -no_init -no_splash -exit scripts/clock_trunk_report.py --level $(LEVEL) \
 	  --def $< $(addprefix --lef ,$(TRUNK_LEFS)) | tee $(BUILD_DIR)/clock_trunk.txt
 
+# SLVT share of the routed layout's cells, taps, fillers and decaps left out.
+# The bad input is the same layout with every LVT and RVT cell made SLVT.
+.PHONY: slvt-share slvt-share-bad
+slvt-share: $(BUILD_DIR)/final.def
+	python3 scripts/cell_report.py --layout $< --top $(LEVEL) | tee $(BUILD_DIR)/slvt_share.txt
+
+slvt-share-bad: $(BUILD_ROOT)/port_group/final.def
+	sed -E 's/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $< > $(BUILD_ROOT)/slvt_share_bad.def
+	python3 scripts/cell_report.py --layout $(BUILD_ROOT)/slvt_share_bad.def --top port_group \
+	  > $(BUILD_ROOT)/slvt_share_bad.txt 2>&1 || true
+	rm -f $(BUILD_ROOT)/slvt_share_bad.def
+	@grep -Eq "^SLVT share .*over the 28% limit" $(BUILD_ROOT)/slvt_share_bad.txt || \
+	  { cat $(BUILD_ROOT)/slvt_share_bad.txt; echo "slvt-share-bad: the all-SLVT copy was not caught"; exit 1; }
+	@echo "slvt-share-bad: $$(tail -1 $(BUILD_ROOT)/slvt_share_bad.txt) in the all-SLVT copy, as expected"
+
 # ----------------------------------------------------------------------------
 # Checks of the routed layouts
 # ----------------------------------------------------------------------------
@@ -612,10 +627,10 @@ test:
 	$(MAKE) -j 3 --output-sync=line test-switch_core test-port_group ci
 
 test-switch_core:
-	signoff run signoff/switch_core.toml --only lock,design,bench,mutants
+	signoff run signoff/switch_core.toml --only lock,design,bench,mutants,coverage
 
 test-port_group:
-	signoff run signoff/port_group.toml --only lock,design,bench,mutants
+	signoff run signoff/port_group.toml --only lock,design,bench,mutants,coverage
 	$(MAKE) pin-order
 
 ci:
@@ -646,8 +661,9 @@ signoff-switch_core:
 # before the sign-off runs.
 own-checks:
 	@status=0; \
-	$(MAKE) -k LEVEL=port_group scan-shift clock-trunk check-layout-final || status=1; \
-	$(MAKE) -k LEVEL=switch_core scan-shift clock-trunk check-layout-final || status=1; \
+	$(MAKE) -k LEVEL=port_group scan-shift clock-trunk check-layout-final slvt-share || status=1; \
+	$(MAKE) -k LEVEL=switch_core scan-shift clock-trunk check-layout-final slvt-share || status=1; \
+	$(MAKE) slvt-share-bad || status=1; \
 	$(MAKE) -k check-pin-order check-pin-order-bad check-handoff-bad check-view-ports \
 	  check-view-ports-bad || status=1; \
 	$(MAKE) reset-x-gates || status=1; \
