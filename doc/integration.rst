@@ -311,8 +311,8 @@ from the MACs.
 - The transmit MAC must treat a core reset as the end of a frame, because a
   frame being sent on ``mac_tx`` is cut off without its last beat.
 - The receive MAC keeps its framing through a core reset and is not reset
-  with the block. A receive port that was inside a frame discards the rest of
-  it, up to and including the next beat with ``mac_rx_tlast``.
+  with the block. Which receive ports then discard beats up to the next
+  ``mac_rx_tlast`` is given in the interface document, section 4.1.
 
 Asserting both resets together also resets the receive framing of the block,
 which then takes the next beat on every port as the start of a frame. Both

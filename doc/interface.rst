@@ -119,9 +119,9 @@ s_axil_rready   in   1      Read data ready
 Address bits [1:0] are ignored. The slave serves one transaction at a time.
 When a complete write (address and data) and a read are both waiting, the write
 is served first, so a read presented in the same cycle as a write to the same
-register returns the written value. A write takes effect before its response is
-given. Unmapped addresses read as 0 and ignore writes, with an OKAY response.
-Byte lanes whose ``s_axil_wstrb`` bit is clear are not written.
+register returns the written value. A write takes effect before its OKAY
+response is given. Unmapped addresses read as 0 and ignore writes, with an OKAY
+response. Byte lanes whose ``s_axil_wstrb`` bit is clear are not written.
 
 2. Frame processing
 ===================
@@ -156,7 +156,10 @@ A frame longer than 1,518 bytes is stored only up to that length.
 At its first beat a frame is admitted when the port's bit in RX_ENABLE is set,
 the port has a free frame descriptor, and its 2 KB input buffer has room for a
 frame of 1,518 bytes. Otherwise the whole frame is discarded. Each port has
-DESC_DEPTH descriptors (4). Buffer space is freed word by word as the frame
+DESC_DEPTH descriptors (4). Room is counted in 4-byte beats. The buffer has
+room when at least 380 of its 512 beats are free, counted from the start of
+the 8-byte word that holds the oldest beat not yet read out or skipped. Buffer
+space is freed word by word as the frame
 is read out or skipped, and the descriptor once the frame has been sent, or
 dropped and skipped. Freeing the space only when the whole frame has gone would leave room
 for less than one frame of backlog behind the 1,518-byte admission rule, and
@@ -190,7 +193,8 @@ that reach it in the same cycle are tested in ascending port order. Each sees
 the account credit left by the one before.
 
 Without contention the verdict is written into the frame's descriptor in cycle
-8 (at most 9 is required), and the register POL_CYCLES records this figure.
+8, or in cycle 9 for a frame that directly follows a fragment on its port (at
+most 9 is required). The register POL_CYCLES records this figure.
 The table serves one lookup per cycle when lookups spread over its four banks,
 and one per two cycles when they all fall in one bank. The bank of link ID n is
 ``n[1:0] ^ n[3:2] ^ n[5:4] ^ n[7:6] ^ n[9:8]``.
@@ -218,10 +222,17 @@ raised before it, and requests raised in the same cycle are ordered by
 ascending input port. An output grants its oldest waiting request once its
 FIFO of that priority has at least R free words and the output is free. An
 output that is receiving a frame may also grant the next frame of the same
-input, which then follows the current one without a gap. A
-younger request never passes an older one at the same output. A request that
-an output has not granted within WAIT_LIMIT cycles of being raised is dropped
-at that output and counted in that output's DROP_WAIT.
+input, which then follows the current one without a gap. A younger request
+never passes an older one at the same output.
+
+An input raises one request at a time. A frame's request is raised once its
+verdict is an accept, its 17th beat has arrived or it has ended and is not a
+runt, the input's previous request has been granted or dropped at every
+output, and at most one earlier frame of the input is granted and not yet
+sent. A request that an output has not granted in the WAIT_LIMIT cycles after
+it was raised is dropped at that output and counted in that output's
+DROP_WAIT. A change of WAIT_LIMIT applies at once, to requests already waiting
+as well.
 
 A frame is sent over the crossbar once every output of its mask has granted or
 dropped it, and reaches all granting outputs at once. A frame that every
@@ -234,14 +245,15 @@ deadlock with another frame. An input sends its frames in the order received.
 
 Each output has a high-priority FIFO of 256 words of 8 bytes and a
 low-priority FIFO of 256 words of 16 bytes. A frame of L bytes stored there
-takes ceil(L / 8) + 1 or ceil(L / 16) + 1 words. The crossbar ends a frame at
-its entry's maximum length and marks it bad. A frame is committed to the FIFO
+takes ceil(L / 8) + 1 or ceil(L / 16) + 1 words. A frame is ended at its
+entry's maximum length and marked bad. A frame is committed to the FIFO
 when it arrives whole and good (it passes every check of 2.1). A bad frame is
 removed from the FIFO and never sent. An output sends committed frames whole,
 one at a time. The next frame sent is the oldest committed high-priority frame if there is
 one, else the oldest committed low-priority frame. It is chosen as soon as the
-16-beat transmit queue behind the MAC has room for its first beat, which can be
-while the current frame waits on a stalled MAC. A high-priority frame committed
+16-beat transmit queue behind the MAC (the beat presented on ``mac_tx`` not
+counted) has room for its first beat, which can be while the current frame
+waits on a stalled MAC. A high-priority frame committed
 after that choice follows the frame already chosen, so at most one
 lower-priority frame is sent ahead of it.
 
@@ -289,7 +301,8 @@ Offset  Name         Type  Reset        Description
 0x020   TBL_INDEX    RW    0            [9:0] table entry (link ID)
 0x024   TBL_DATA_LO  RW    0            Entry bits [31:0]
 0x028   TBL_DATA_HI  RW    0            Entry bits [63:32]
-0x02C   TBL_CMD      WO    0            [1:0] 1 read entry, 2 write entry
+0x02C   TBL_CMD      WO    0            [1:0] 1 read entry, 2 write entry,
+                                        reads as 0
 0x100   RX_FRAMES    RC    0            Port p at 0x100 + 0x20 p
 0x104   TX_FRAMES    RC    0            Port p at 0x104 + 0x20 p
 0x108   DROP_FULL    RC    0            Port p at 0x108 + 0x20 p
@@ -298,10 +311,12 @@ Offset  Name         Type  Reset        Description
 0x114   DROP_WAIT    RC    0            Port p at 0x114 + 0x20 p
 ======  ===========  ====  ===========  =========================================
 
-Unused bits read as 0. TICK_CYCLES of 0 acts as 1. A write to an RC register,
-whatever its data and strobes, clears it. The counters are 16 bits wide and
-stop at 0xFFFF. POL_CYCLES stops at 31 and holds the largest latency, in the
-cycles of 2.3, of any verdict since it was cleared. Where a counter event and
+Unused bits read as 0. TICK_CYCLES of 0 acts as 1, and WAIT_LIMIT of 0 acts as
+1. A new TICK_CYCLES takes effect when the tick under way ends. A write to an
+RC register, whatever its data and strobes, clears it. A read does not clear
+it. The counters are 16 bits wide and stop at 0xFFFF. POL_CYCLES stops at 31
+and holds the largest latency, in the cycles of 2.3, of any verdict since it
+was cleared. Where a counter event and
 a read of that counter meet in one cycle, the read returns either value. Where
 an event and a clearing write meet in one cycle, the counter is cleared and the
 event is lost.
@@ -325,15 +340,18 @@ Bits     Field              Description
 
 The table is reached indirectly. Writing TBL_CMD with 1 copies entry TBL_INDEX
 into TBL_DATA_HI and TBL_DATA_LO. Writing 2 stores TBL_DATA_HI and TBL_DATA_LO
-into the entry. Other values do nothing. The write response to TBL_CMD is given
-after the operation has taken its place in the table's order.
+into the entry. Other values do nothing. Only bits [1:0] are decoded, and a
+write whose byte 0 strobe is clear issues no command. The write response to
+TBL_CMD is given after the operation has taken its place in the table's order.
 
-Table operations and policing lookups are ordered as one stream. A register
-write that is ordered after a lookup of the same entry replaces the word that
-the lookup wrote back, so the written value always stands. A lookup ordered
-after the write is tested against the written value and charges its account
-credit once. A register read returns the entry as left by every operation
-ordered before it, the scrub included.
+Table operations and policing lookups are ordered as one stream. A lookup
+takes its place in the stream when it issues, and a register operation goes
+ahead of lookups still waiting to issue. A register write that is ordered
+after a lookup of the same entry replaces the word that the lookup wrote back,
+so the written value always stands. A lookup ordered after the write is tested
+against the written value and charges its account credit once. A register read
+returns the entry as left by every operation ordered before it, the scrub
+included.
 
 The standard's gaps of 1 to 128 ms fit the 14-bit gap field with a tick of 7.8
 us or more (TICK_CYCLES of 8,060 or more at 970 ps). For test a tick of one
@@ -358,12 +376,16 @@ a core reset as the end of a frame.
 When the reset ends, the table sweep clears the valid bit of all 1,024 entries
 in 256 cycles. The readies rise within 300 core cycles of ``rst_n`` rising. An
 access presented in the first cycle after the reset ends waits for its ready
-and is then served normally. A receive port that was inside a frame when the
-core reset began discards all beats up to and including the next one with
-``mac_rx_tlast``. These beats are not counted. Any other port takes its first
-beat after the reset as the start of a frame. An AXI4-Lite transaction that
-was accepted and not yet answered when the core reset began is answered with
-SLVERR, and may or may not have taken effect.
+and is then served normally. A receive port whose last beat taken before
+``mac_rx_tready`` fell had ``mac_rx_tlast`` low discards all beats up to and
+including the next one with ``mac_rx_tlast``. These beats are not counted. Any
+other port takes its first beat after the reset as the start of a frame.
+
+An AXI4-Lite transaction that was accepted and not yet answered when ``rst_n``
+fell is answered OKAY if the core domain completes it before the AXI4-Lite
+readies fall (within 6 core cycles), and with SLVERR otherwise, in which case
+it may or may not have taken effect. Either way, the logic reset and the table
+sweep then undo its effect, as they undo every earlier write.
 
 4.2 AXI4-Lite reset
 -------------------

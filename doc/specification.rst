@@ -107,7 +107,8 @@ evt_drop_full          out  4      Outcome 1 of the interface's frame outcomes
 evt_drop_error         out  4      Outcomes 2 and 4
 evt_drop_police        out  4      Outcome 3
 evt_pol_valid          out  4      A verdict was written
-evt_pol_cycles         out  20     Its latency in cycles, 5 bits per port
+evt_pol_cycles         out  20     Its latency in cycles, stops at 31, 5 bits per
+                                   port
 =====================  ===  =====  ===============================================
 
 The request protocols are the following.
@@ -122,11 +123,16 @@ The request protocols are the following.
   priority and reservation held until ``arb_gnt_done``. After done the partition
   takes the valid low for at least one cycle. The top ignores the valid from
   done until it has seen it low.
+- An accepted frame other than a runt requests arbitration even when one of
+  the interface's frame checks has already failed, and then crosses marked
+  bad.
 - After done with any set, the partition sends the frame on ``xbar_in``. Beats
   may have gaps where the reader has caught up with the writer. After done with
   any clear it discards the frame.
-- A port raises a request only while at most one earlier frame of that port
-  is still unsent, so at most two of its frames are granted and unfinished.
+- ``xbar_in`` ends a frame at its entry's maximum length (one beat when that
+  is under four bytes), marked bad.
+- A port raises a request only under the rules of the interface's output
+  arbitration, so at most two of its frames are granted and unfinished.
 - The top counts, per input, the frames started (done with any set) and the
   frames whose last beat has passed the crossbar. An output granted to a frame
   takes that input's beats only once every earlier frame of the input has
@@ -158,7 +164,8 @@ Cycle  Stage                                                          Place
 6      Account test, verdict and write-back word registered           top
 7      Verdict in the partition's input boundary register             partition
 8      Verdict written into the descriptor                            partition
-9      Spare                                                          --
+9      Verdict written, for a frame that directly follows a fragment  partition
+       on its port (the fragment's descriptor is passed over first)
 =====  =============================================================  ===========
 
 The write-back is presented to the bank in cycle 7, three cycles after the
@@ -511,9 +518,9 @@ multicycle or false path.
 
 The policing verdict must be in the descriptor within 9 cycles of the beat
 that completes the link ID, without contention. The budget of section 3.1
-writes it in cycle 8 and keeps cycle 9 spare. If the first placement needs one
-more register on the request or the verdict crossing, the verdict still
-arrives in cycle 9.
+writes it in cycle 8, and in cycle 9 for a frame that directly follows a
+fragment, so no cycle is left for one more register on the request or the
+verdict crossing.
 
 8. Power and IR drop
 ====================
