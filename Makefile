@@ -514,6 +514,19 @@ clock-trunk: $(BUILD_DIR)/final.def
 	openroad -python -no_init -no_splash -exit scripts/clock_trunk_report.py --level $(LEVEL) \
 	  --def $< $(addprefix --lef ,$(TRUNK_LEFS)) | tee $(BUILD_DIR)/clock_trunk.txt
 
+# The bad input is the partition's layout with one net below a clock gate
+# moved off the trunk layers.
+.PHONY: clock-trunk-bad
+clock-trunk-bad: $(BUILD_ROOT)/port_group/final.def
+	python3 scripts/lower_clock_net.py $< -o $(BUILD_ROOT)/clock_trunk_bad.def
+	openroad -python -no_init -no_splash -exit scripts/clock_trunk_report.py --level port_group \
+	  --def $(BUILD_ROOT)/clock_trunk_bad.def $(addprefix --lef ,$(TRUNK_LEFS)) \
+	  > $(BUILD_ROOT)/clock_trunk_bad.txt 2>&1 || true
+	rm -f $(BUILD_ROOT)/clock_trunk_bad.def
+	@grep -Eq "^clock_trunk_report: [1-9][0-9]* misses$$" $(BUILD_ROOT)/clock_trunk_bad.txt || \
+	  { tail -20 $(BUILD_ROOT)/clock_trunk_bad.txt; echo "clock-trunk-bad: the lowered net was not caught"; exit 1; }
+	@echo "clock-trunk-bad: $$(tail -1 $(BUILD_ROOT)/clock_trunk_bad.txt) in the lowered copy, as expected"
+
 # SLVT share of the routed layout's cells, taps, fillers and decaps left out.
 # The bad input is the same layout with every LVT and RVT cell made SLVT.
 .PHONY: slvt-share slvt-share-bad
@@ -663,7 +676,7 @@ own-checks:
 	@status=0; \
 	$(MAKE) -k LEVEL=port_group scan-shift clock-trunk check-layout-final slvt-share || status=1; \
 	$(MAKE) -k LEVEL=switch_core scan-shift clock-trunk check-layout-final slvt-share || status=1; \
-	$(MAKE) slvt-share-bad || status=1; \
+	$(MAKE) clock-trunk-bad slvt-share-bad || status=1; \
 	$(MAKE) -k check-pin-order check-pin-order-bad check-handoff-bad check-view-ports \
 	  check-view-ports-bad || status=1; \
 	$(MAKE) reset-x-gates || status=1; \

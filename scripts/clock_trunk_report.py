@@ -122,6 +122,21 @@ def pin_boxes(net):
     return boxes
 
 
+def box_gap(first, second):
+    """Manhattan distance between two boxes, 0 where they overlap."""
+    dx = max(0, first.xMin() - second.xMax(), second.xMin() - first.xMax())
+    dy = max(0, first.yMin() - second.yMax(), second.yMin() - first.yMax())
+    return dx + dy
+
+
+def pins_abut(net, reach):
+    """True when every pin of the net lies within reach of every other, so
+    that the net needs no wire beyond pin access (a gate and the buffer
+    placed against it)."""
+    boxes = pin_boxes(net)
+    return all(box_gap(first, second) <= reach for first in boxes for second in boxes)
+
+
 def near(point, boxes, reach):
     x, y = point
     for box in boxes:
@@ -200,6 +215,7 @@ def main():
 
     access_dbu = int(round(arguments.access_um * block.getDbUnitsPerMicron()))
     nets = []
+    abutting = 0
     leaf_count = 0
     for port in clock_ports:
         port_nets, port_leaves = trunk_nets(block, [port], set(arguments.partition))
@@ -225,7 +241,10 @@ def main():
         if off_trunk:
             misses.append((net.getName(), "off the trunk layers", off_trunk))
         if not lengths:
-            misses.append((net.getName(), "no wire beyond pin access", 0))
+            if pins_abut(net, access_dbu):
+                abutting += 1
+            else:
+                misses.append((net.getName(), "no wire beyond pin access", 0))
 
     unit = block.getDbUnitsPerMicron()
     on_trunk = sum(totals[layer] for layer in trunk_layers)
@@ -235,6 +254,7 @@ def main():
           f"trunk layers {' '.join(trunk_layers)}")
     print(f"{'trunk nets':<24}{len(nets):>12}")
     print(f"{'leaf nets (not judged)':<24}{leaf_count:>12}")
+    print(f"{'pins within access':<24}{abutting:>12}")
     print(f"{'layer':<24}{'length um':>12}")
     for layer in routing:
         if totals.get(layer):
