@@ -265,7 +265,8 @@ class Case:
             return False
         for hypothesis in self.hypotheses:
             ahead = (expected.credit - hypothesis["now"]) & m.TIME_MASK
-            if not 10000 <= ahead < m.TIME_HALF:
+            behind = (hypothesis["now"] - expected.credit) & m.TIME_MASK
+            if not (10000 <= ahead < m.TIME_HALF or behind < m.SCRUB_STALE_TICKS - 10000):
                 return False
         return True
 
@@ -757,34 +758,24 @@ def case_police():
     case.table_read(43)
     case.note(5)
 
-    # scrub of a credit in the past, none of a credit in the future
+    # the scrub moves a stale credit to T - 2^19 and leaves every other one
     case.op(OP_TIME_READ, 0)
-    past = entry(bit(15), 0, m.MAX_FRAME, 50, 0)
-    future = entry(bit(15), 0, m.MAX_FRAME, 50, 0)
-    case.write(m.REG_TBL_INDEX, 44)
-    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, past.pack() & 0xFFFFFFFF, 0, -1000 & m.TIME_MASK)
-    case.write(m.REG_TBL_DATA_HI, past.pack() >> 32)
-    case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
-    case.write(m.REG_TBL_INDEX, 45)
-    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, future.pack() & 0xFFFFFFFF, 0, 300000)
-    case.write(m.REG_TBL_DATA_HI, future.pack() >> 32)
-    case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
-    case.table[44] = past
-    case.table[45] = future
+    item = entry(bit(15), 0, m.MAX_FRAME, 50, 0)
+    written = {44: -1000, 45: 300000, 46: -(m.SCRUB_STALE_TICKS + 1000),
+               47: -(m.SCRUB_STALE_TICKS - SCRUB_SHORT)}
+    for link, offset in written.items():
+        case.write(m.REG_TBL_INDEX, link)
+        case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, item.pack() & 0xFFFFFFFF, 0, offset & m.TIME_MASK)
+        case.write(m.REG_TBL_DATA_HI, item.pack() >> 32)
+        case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
+        case.table[link] = item
     batch = [case.frame(13, 0, 90, 45, outcome=m.OUTCOME_POLICE, out_mask=0, dynamic=True)]
     case.send()
     case.wait(1500)
     case.wait_idle()
     case.check_delivered(batch)
-    case.op(OP_TIME_READ, 1)
-    case.write(m.REG_TBL_INDEX, 44)
-    case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
-    case.read(m.REG_TBL_DATA_HI, past.pack() >> 32)
-    case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, past.pack() & 0xFFFFFFFF, 0, 0, 1)
-    case.write(m.REG_TBL_INDEX, 45)
-    case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
-    case.read(m.REG_TBL_DATA_HI, future.pack() >> 32)
-    case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, future.pack() & 0xFFFFFFFF, 0, 300000, 0)
+    for link, offset in written.items():
+        read_moved_credit(case, link, item, offset & m.TIME_MASK, link == 46)
     case.check_counters([13, 15])
     case.note(6)
 
@@ -814,6 +805,26 @@ EDGE_GAP = 2000
 EDGE_ROUND = 2500
 EDGE_LATE = EDGE_GAP // 2 + 100
 
+# A credit written this far short of stale stays short of it for the phase
+SCRUB_SHORT = 8000
+
+
+def read_moved_credit(case, link, item, offset, moved, slot=0):
+    """Reads an entry back, its credit either moved to T - 2^19 or as written.
+
+    The time base is read after the table read, so a scrub visit between the
+    two cannot leave a credit later than the window.
+    """
+    case.write(m.REG_TBL_INDEX, link)
+    case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
+    case.op(OP_TIME_READ, 1)
+    case.read(m.REG_TBL_DATA_HI, item.pack() >> 32)
+    if moved:
+        case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, item.pack() & 0xFFFFFFFF, 0,
+                -m.SCRUB_STALE_TICKS & m.TIME_MASK, 1)
+    else:
+        case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, item.pack() & 0xFFFFFFFF, slot, offset, 0)
+
 
 def edge_links():
     """Two links in each bank: a credit just inside the past half, one just beyond."""
@@ -825,15 +836,15 @@ def edge_links():
 
 
 def scrub_window_edges(case):
-    """A credit about to fall out of reach is refreshed, one beyond it is left alone.
+    """A stale credit is kept in reach, one beyond the past half is left alone.
 
     A link silent for 2^20 ticks or more cannot be simulated here, so the
     credits it would hold are written instead: one 2^20 - 3,000 ticks behind T
-    (the scrub must set it to T on every round) and one as far ahead (the
-    scrub must leave it, since its wrap is still to come). A frame on a
-    refreshed link then meets the full credit: it is accepted, a second frame
-    half a gap later too, a third 100 ticks after that is dropped. Had the
-    scrub missed it, the credit would read as ahead by then and drop all three.
+    (stale, so the scrub must move it to T - 2^19 on every round) and one as
+    far ahead (the scrub must leave it, since its wrap is still to come). A
+    frame on a moved link then meets the full credit: it is accepted, a second
+    frame half a gap later too, a third 100 ticks after that is dropped. Had
+    the scrub missed it, the credit would read as ahead by then and drop all three.
     """
     edges = edge_links()
     assert m.TABLE_ENTRIES + 1000 < EDGE_ROUND < EDGE_MARGIN < 2 * EDGE_ROUND
@@ -855,25 +866,17 @@ def scrub_window_edges(case):
         # the model's credit is the one the reads below confirm
         for hypothesis in case.hypotheses:
             held = item.copy()
-            held.credit = (hypothesis["now"] + (-1 if behind else offset)) & m.TIME_MASK
+            held.credit = (hypothesis["now"] + (-m.SCRUB_STALE_TICKS if behind else offset)) & m.TIME_MASK
             hypothesis["table"][link] = held
             case.track_credit(hypothesis, link)
 
-    # two rounds, each moving the refreshed credits forward again
+    # two rounds, each moving the stale credits forward again
     for _ in range(2):
         case.op(OP_TIME_READ, 0)
         case.wait(EDGE_ROUND)
-        case.op(OP_TIME_READ, 1)
         for link, behind in edges:
-            item = case.table[link]
-            case.write(m.REG_TBL_INDEX, link)
-            case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
-            case.read(m.REG_TBL_DATA_HI, item.pack() >> 32)
-            if behind:
-                case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, item.pack() & 0xFFFFFFFF, 0, 0, 1)
-            else:
-                case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, item.pack() & 0xFFFFFFFF, 3,
-                        (m.TIME_HALF - EDGE_MARGIN) & m.TIME_MASK, 0)
+            read_moved_credit(case, link, case.table[link], (m.TIME_HALF - EDGE_MARGIN) & m.TIME_MASK,
+                              behind, slot=3)
 
     batch = []
     for number, (link, behind) in enumerate(edges):

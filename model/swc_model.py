@@ -256,9 +256,15 @@ def police(entry, link, arrival):
     return True, updated
 
 
+# A credit at least this far behind the time base is stale
+SCRUB_STALE_TICKS = 1 << (TIME_BITS - 2)
+
+
 def scrub(credit, time):
-    if (time - credit) & TIME_MASK < TIME_HALF:
-        return time & TIME_MASK
+    """Credit left by a scrub visit: a stale one moves to T - 2^19, any other stays."""
+    behind = (time - credit) & TIME_MASK
+    if SCRUB_STALE_TICKS <= behind < TIME_HALF:
+        return (time - SCRUB_STALE_TICKS) & TIME_MASK
     return credit & TIME_MASK
 
 
@@ -301,16 +307,19 @@ SCRUB_ROUND_TICKS = 4096
 
 
 def silent_entry(entry, arrival, ticks, credit_ticks):
-    """Entry met by a request after a silence, with the scrub's refreshes.
+    """Entry met by a request after a silence, with the scrub's moves.
 
-    A credit that fell behind the time base at least one scrub round ago has
-    since been set to T on every visit. Taking it as the arrival time gives
-    the same verdict and the same new credit as any value the scrub left.
+    A credit that became stale at least one scrub round ago has since been
+    moved to T - 2^19 on every visit, so it lies 2^19 ticks behind the time
+    base, or up to a round more. Taking it as 2^19 ticks behind the arrival
+    time gives the same verdict and the same new credit as any such value.
+    A credit that became stale less than a round ago may or may not have
+    been moved, and both values lie in the past, so it is left as written.
     """
-    if credit_ticks is None or ticks - credit_ticks < SCRUB_ROUND_TICKS:
+    if credit_ticks is None or ticks - credit_ticks < SCRUB_STALE_TICKS + SCRUB_ROUND_TICKS:
         return entry
     refreshed = entry.copy()
-    refreshed.credit = arrival & TIME_MASK
+    refreshed.credit = (arrival - SCRUB_STALE_TICKS) & TIME_MASK
     return refreshed
 
 

@@ -1346,9 +1346,10 @@ module switch_core_tb;
             fail($sformatf("read %h: %h, expected upper bits %h", a[11:0], data, b[31:21]));
           if (e == 0 && credit != ((time_slot[c] + int'(d)) & TIME_MASK))
             fail($sformatf("credit %0d, expected %0d", credit, (time_slot[c] + int'(d)) & TIME_MASK));
-          if (e == 1 && (((credit - time_slot[0]) & TIME_MASK) > ((time_slot[1] - time_slot[0]) & TIME_MASK)))
-            fail($sformatf("credit %0d not scrubbed to a time between %0d and %0d", credit, time_slot[0],
-                           time_slot[1]));
+          if (e == 1 && (((credit - int'(d) - time_slot[0]) & TIME_MASK)
+                         > ((time_slot[1] - time_slot[0]) & TIME_MASK)))
+            fail($sformatf("credit %0d not moved to T - %0d for a T between %0d and %0d", credit,
+                           (-int'(d)) & TIME_MASK, time_slot[0], time_slot[1]));
         end
         OP_MEASURE: measure(int'(b), int'(c), int'(d));
         OP_POL_CHECK: begin

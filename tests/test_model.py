@@ -179,19 +179,35 @@ def test_police_same_cycle_ascending_port():
     assert table[41].credit == 2500
 
 
-def test_scrub_only_past_credits():
-    assert m.scrub(100, 5000) == 5000
-    assert m.scrub(5000, 5000) == 5000
-    assert m.scrub(6000, 5000) == 6000
-    assert m.scrub((5000 - m.TIME_HALF) & m.TIME_MASK, 5000) == (5000 - m.TIME_HALF) & m.TIME_MASK
-    assert m.scrub((5000 - m.TIME_HALF + 1) & m.TIME_MASK, 5000) == 5000
+def test_scrub_moves_only_stale_credits():
+    time = 5000
+    quarter = m.SCRUB_STALE_TICKS
+    assert m.scrub(100, time) == 100
+    assert m.scrub(time, time) == time
+    assert m.scrub(6000, time) == 6000
+    assert m.scrub((time - quarter + 1) & m.TIME_MASK, time) == (time - quarter + 1) & m.TIME_MASK
+    assert m.scrub((time - quarter) & m.TIME_MASK, time) == (time - quarter) & m.TIME_MASK
+    assert m.scrub((time - quarter - 1) & m.TIME_MASK, time) == (time - quarter) & m.TIME_MASK
+    assert m.scrub((time - m.TIME_HALF + 1) & m.TIME_MASK, time) == (time - quarter) & m.TIME_MASK
+    assert m.scrub((time - m.TIME_HALF) & m.TIME_MASK, time) == (time - m.TIME_HALF) & m.TIME_MASK
 
 
-def test_scrub_changes_no_verdict():
-    for credit in (0, 900, 1000):
-        for arrival in (1000, 1100, 1900):
-            scrubbed = m.scrub(credit, 1000)
-            assert m.account_test(arrival, credit, 300) == m.account_test(arrival, scrubbed, 300)
+def test_scrub_changes_no_verdict_of_a_waiting_lookup():
+    time = 700000
+    for behind in (0, 3000, m.SCRUB_STALE_TICKS, m.SCRUB_STALE_TICKS + 3000, m.TIME_HALF - 1):
+        credit = (time - behind) & m.TIME_MASK
+        for waited in (0, 1, 24, 300):
+            arrival = time - waited
+            for gap in (0, 1, 300):
+                assert m.account_test(arrival, credit, gap) == m.account_test(arrival, m.scrub(credit, time), gap)
+
+
+def test_credit_set_to_the_time_would_drop_a_waiting_lookup():
+    arrival = 10000
+    credit = arrival - 3000
+    assert m.account_test(arrival, credit, 1) == (True, arrival + 1)
+    assert m.scrub(credit, arrival + 20) == credit
+    assert not m.account_test(arrival, arrival + 20, 1)[0]
 
 
 def silence_requests(silence, gap):
