@@ -56,6 +56,7 @@ OP_READ_SUM = 0x1B
 OP_OUTCOMES = 0x1C
 OP_DELAYS = 0x1D
 OP_SAME_DELAYS = 0x1E
+OP_ARRIVAL_CREDIT = 0x1F
 
 # A fragment refused at admission counts in DROP_FULL, one admitted in DROP_ERROR
 EITHER_COUNTERS = ("DROP_FULL", "DROP_ERROR")
@@ -702,7 +703,7 @@ def chain_link_cycles(frames):
 # ----------------------------------------------------------------------------
 
 def case_police():
-    case = Case("police", 28000, "policing verdicts and counters")
+    case = Case("police", 50000, "policing verdicts and counters")
 
     # links without a usable entry
     case.table_write(9, entry(bit(4)))
@@ -791,8 +792,96 @@ def case_police():
     case.check_counters()
     case.note(7)
 
+    scrub_while_waiting(case)
+    case.note(8)
+
     scrub_window_edges(case)
     return case
+
+
+# ----------------------------------------------------------------------------
+# Scrub visits while a lookup waits
+# ----------------------------------------------------------------------------
+
+WAITING_LINK = 0x180
+WAITING_PORTS = 7
+WAITING_SPACING = 10
+WAITING_CHAINS = 448
+# Least rate of the scrub, in entries a cycle, under the chains' lookups
+WAITING_SCRUB_RATE = 1 / 3
+WAITING_RUNTS = 3
+WAITING_RUNT_LENGTH = 8
+WAITING_BEHIND = 3000
+WAITING_GAP = 1
+WAITING_SAMPLE = 32
+
+
+def waiting_output(port):
+    return port + 8
+
+
+def scrub_while_waiting(case):
+    """A lookup that waits keeps its verdict and credit whenever the scrub passes.
+
+    Chain n is sent on input n mod 7 and entry WAITING_LINK + n, ten cycles
+    after chain n - 1. Each entry has a gap of one tick and a credit in the
+    past, and each chain is three 8-byte runts followed at once by a 64-byte
+    frame. The frame's request waits about 24 cycles for the runts' verdicts
+    and is then tested against its own arrival time, at or one tick after
+    the credit that the runts' accepts leave. It must be accepted and
+    forwarded. A scrub that set the credit to the current time during that
+    wait, from about 5 cycles after the frame's link-ID beat, would drop it.
+    Those waits of successive chains follow one another without a break on
+    entries one apart, so the scrub, which climbs through the table faster
+    than one entry in ten cycles, cannot pass the chains' entry without
+    visiting it during a wait. It climbs about a third of an entry a cycle
+    under this load, so the chains last long enough for it to gain a whole
+    table on them. A round later every sampled credit must still be its
+    last frame's arrival time plus the gap.
+    """
+    links = [WAITING_LINK + number for number in range(WAITING_CHAINS)]
+    assert WAITING_PORTS * WAITING_SPACING >= 64 and links[-1] < m.TABLE_ENTRIES
+    assert WAITING_CHAINS * (WAITING_SCRUB_RATE * WAITING_SPACING - 1) >= m.TABLE_ENTRIES
+
+    # one data word per input, so each entry takes an index and a command
+    case.op(OP_TIME_READ, 2)
+    first = entry(bit(waiting_output(0)), 0, m.MAX_FRAME, WAITING_GAP, 0)
+    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, first.pack() & 0xFFFFFFFF, 2, -WAITING_BEHIND & m.TIME_MASK)
+    for port in range(WAITING_PORTS):
+        item = entry(bit(waiting_output(port)), 0, m.MAX_FRAME, WAITING_GAP, 0)
+        case.write(m.REG_TBL_DATA_HI, item.pack() >> 32)
+        for link in links[port::WAITING_PORTS]:
+            case.write(m.REG_TBL_INDEX, link)
+            case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
+            case.table[link] = item
+            for hypothesis in case.hypotheses:
+                held = item.copy()
+                held.credit = (hypothesis["now"] - WAITING_BEHIND) & m.TIME_MASK
+                hypothesis["table"][link] = held
+                case.track_credit(hypothesis, link)
+
+    # Arrival times within one input's chain are exact to the cycle
+    case.police_margin = WAITING_GAP + 1
+    last = {}
+    for number, link in enumerate(links):
+        port = number % WAITING_PORTS
+        start = number * WAITING_SPACING
+        for runt in range(WAITING_RUNTS):
+            case.frame(port, start + runt * beats(WAITING_RUNT_LENGTH), WAITING_RUNT_LENGTH, link)
+        last[link] = case.frame(port, start + WAITING_RUNTS * beats(WAITING_RUNT_LENGTH), 64, link)
+    batch = case.send()
+    case.police_margin = POLICE_JITTER
+    assert all(frame.outcome == m.OUTCOME_FORWARD for frame in last.values())
+    assert all(frame.outcome == m.OUTCOME_FRAGMENT_RUNT for frame in batch if frame.length < 64)
+    case.wait_idle()
+    case.check_delivered(batch)
+    case.check_counters()
+
+    case.wait(EDGE_ROUND)
+    case.op(OP_TIME_READ, 2)
+    sampled = links[::WAITING_SAMPLE] + links[-1:]
+    for number, link in enumerate(sampled):
+        case.op(OP_ARRIVAL_CREDIT, link, last[link].frame_id, WAITING_GAP, 2, int(number == 0))
 
 
 # ----------------------------------------------------------------------------

@@ -68,8 +68,10 @@ module switch_core_tb;
   localparam logic [7:0] OP_OUTCOMES        = 8'h1C;
   localparam logic [7:0] OP_DELAYS          = 8'h1D;
   localparam logic [7:0] OP_SAME_DELAYS     = 8'h1E;
+  localparam logic [7:0] OP_ARRIVAL_CREDIT  = 8'h1F;
 
   localparam int TIME_MASK = 32'h001F_FFFF;
+  localparam int ARRIVAL_STAMP_CYCLE = 3;
 
   // ==========================================================================
   // Clocks, resets and the design
@@ -242,6 +244,10 @@ module switch_core_tb;
 
   // results
   int   time_slot [4];
+  int   time_asked [4];
+  int   time_answered [4];
+  bit   arrival_reference_set = 1'b0;
+  int   arrival_reference;
   logic [31:0] last_read;
   int   pol_max = -1;
   int   race_order [int];
@@ -1144,6 +1150,40 @@ module switch_core_tb;
     end
   endtask
 
+  // The credit that an accept leaves is the frame's arrival time plus the
+  // gap. With one tick a cycle, every such credit of a group must stand at
+  // the same distance from the cycle of its frame's link-ID beat, and that
+  // distance must agree with a reading of TIME whose request and answer
+  // cycles bracket the time base.
+  task automatic arrival_credit(input logic [15:0] link, input int id, input int gap, input int slot,
+                                input bit first);
+    logic [31:0] high;
+    logic [31:0] low;
+    int offset;
+    int least;
+    int most;
+    read_entry(link, high, low);
+    if (link_cycle[id] < 0) begin
+      fail($sformatf("arrival credit: frame %0d has no link-ID beat", id));
+      return;
+    end
+    offset = (int'(low[20:0]) - gap - (link_cycle[id] + ARRIVAL_STAMP_CYCLE)) & TIME_MASK;
+    if (first) begin
+      arrival_reference = offset;
+      arrival_reference_set = 1'b1;
+      least = (time_slot[slot] - time_answered[slot]) & TIME_MASK;
+      most = (time_slot[slot] - time_asked[slot]) & TIME_MASK;
+      $display("NOTE arrival credit: time base %0d ticks ahead of the cycle count, TIME read gives %0d to %0d",
+               offset, least, most);
+      if (((offset - least) & TIME_MASK) > ((most - least) & TIME_MASK))
+        fail($sformatf("link %h: credit %0d left by frame %0d puts the time base %0d ticks ahead, TIME %0d to %0d",
+                       link, low[20:0], id, offset, least, most));
+    end else if (!arrival_reference_set || offset != arrival_reference) begin
+      fail($sformatf("link %h: credit %0d, expected %0d from frame %0d's arrival", link, low[20:0],
+                     (link_cycle[id] + ARRIVAL_STAMP_CYCLE + arrival_reference + gap) & TIME_MASK, id));
+    end
+  endtask
+
   task automatic read_entry(input logic [15:0] link, output logic [31:0] high, output logic [31:0] low);
     axil_write(REG_TBL_INDEX, 32'(link), 4'hF, 2'b00);
     axil_write(REG_TBL_CMD, 32'd1, 4'hF, 2'b00);
@@ -1322,7 +1362,9 @@ module switch_core_tb;
             tx_log_count[port] = 0;
         end
         OP_TIME_READ: begin
+          time_asked[a] = cycle;
           axil_read(REG_TIME, data);
+          time_answered[a] = cycle;
           if (data[31:21] !== '0)
             fail($sformatf("TIME reads %h, bits above 20 set", data));
           time_slot[a] = int'(data & TIME_MASK);
@@ -1391,6 +1433,7 @@ module switch_core_tb;
         OP_OUTCOMES: check_outcomes(int'(b), int'(c), d[15:0], e[0]);
         OP_DELAYS: report_delays(int'(b), int'(c), int'(a));
         OP_SAME_DELAYS: check_same_delays(int'(b), int'(c));
+        OP_ARRIVAL_CREDIT: arrival_credit(a[15:0], int'(b), int'(c), int'(d), e[0]);
         OP_RACE: race(a[15:0], int'(b), int'(c), int'(d[15:8]), int'(d[7:0]), int'(e));
         OP_SAME_CYCLE: begin
           logic [1:0] write_response;
