@@ -1594,7 +1594,7 @@ def same_timing(case):
 # ----------------------------------------------------------------------------
 
 def case_full():
-    case = Case("full", 50000, "output FIFO full and the bounded wait")
+    case = Case("full", 60000, "output FIFO full and the bounded wait")
 
     # over-length frame into a nearly full high-priority FIFO
     case.table_write(0x0F1, entry(bit(10), 1, 200))
@@ -1788,6 +1788,9 @@ def case_full():
     case.wait_idle()
     case.check_delivered(batch)
     case.check_counters()
+    case.note(9)
+
+    room_after_discard(case)
     return case
 
 
@@ -1801,6 +1804,85 @@ RESUME_LINK = 0x270
 BLOCK_LINK = 0x1C0
 HOLD_LINK = 0x1E0
 HOLD_START = 40
+
+
+# ----------------------------------------------------------------------------
+# Admission right after a discarded frame
+# ----------------------------------------------------------------------------
+
+ADMIT_LINK = 0x380
+ADMIT_GROUPS = 8
+ADMIT_STAGGER = 4
+ADMIT_LEAD = 440
+ADMIT_WAIT_LIMIT = 700
+ADMIT_DROPPED = 446
+ADMIT_HELD = 1294
+ADMIT_REFUSED = 700
+ADMIT_SWEEPS = (range(14, 22), range(22, 30))
+ADMIT_RELEASE = 200
+BUFFER_BEATS = m.BUFFER_BYTES // 4
+
+
+def room_after_discard(case):
+    """A frame that starts just after the head frame's discard still needs room.
+
+    In each of eight groups, input 2g fills output 2g's low-priority FIFO
+    with two maximum frames behind a stalled MAC, so a request of 96 words
+    no longer fits there. Input 2g + 1 then sends frame A to output 2g
+    and, with no idle cycle, frame B to output 2g + 1. A waits WAIT_LIMIT
+    cycles and is dropped there, and B's request is raised only after that,
+    so all of B is still in the buffer when frame C of the same input
+    starts, about WAIT_LIMIT cycles after A's link-ID beat. The buffer then
+    lacks room for a maximum frame and C must be refused. Each group starts
+    C a cycle later than the one before, and two rounds together sweep C's
+    first beat over 16 cycles around A's discard.
+    """
+    dropped_start = ADMIT_LEAD
+    refused_gap = 1 + 5 + ADMIT_WAIT_LIMIT
+    offsets = [offset for sweep in ADMIT_SWEEPS for offset in sweep]
+
+    # A is younger than the second fill frame at output 2g, and too big for what is left
+    assert ADMIT_LEAD > beats(m.MAX_FRAME) + 40
+    assert m.FIFO_WORDS - 2 * m.stored_words(m.MAX_FRAME, 0) < m.reservation_words(m.MAX_FRAME, 0)
+
+    # B is not read before A's discard, and the reader takes at most two beats a cycle
+    discard = 1 + m.UNCONTENDED_VERDICT_CYCLE + ADMIT_WAIT_LIMIT
+    assert beats(ADMIT_DROPPED) + beats(ADMIT_HELD) < refused_gap + min(offsets)
+    free = BUFFER_BEATS - beats(ADMIT_HELD) + 2 * (refused_gap + max(offsets) - discard)
+    assert free < beats(m.MAX_FRAME)
+
+    case.write(m.REG_WAIT_LIMIT, ADMIT_WAIT_LIMIT)
+    for group in range(ADMIT_GROUPS):
+        output, other = 2 * group, 2 * group + 1
+        case.table_write(ADMIT_LINK + 3 * group, entry(bit(output), 0, m.MAX_FRAME))
+        case.table_write(ADMIT_LINK + 3 * group + 1, entry(bit(other), 0, m.MAX_FRAME))
+        case.table_write(ADMIT_LINK + 3 * group + 2, entry(bit(other), 0, m.MAX_FRAME))
+    case.clear_counters()
+    stalled = [2 * group for group in range(ADMIT_GROUPS)]
+    for sweep in ADMIT_SWEEPS:
+        assert len(sweep) == ADMIT_GROUPS
+        case.tready(stalled, TREADY_LOW)
+        case.op(OP_LOG_CLEAR)
+        fill = {}
+        held = {}
+        for group, offset in enumerate(sweep):
+            start = ADMIT_STAGGER * group
+            link = ADMIT_LINK + 3 * group
+            fill[group] = [case.frame(2 * group, start, m.MAX_FRAME, link) for _ in range(2)]
+            case.frame(2 * group + 1, start + dropped_start, ADMIT_DROPPED, link, wait_drop=bit(2 * group))
+            held[group] = case.frame(2 * group + 1, start + dropped_start, ADMIT_HELD, link + 1)
+            case.frame(2 * group + 1, start + dropped_start + refused_gap + offset, ADMIT_REFUSED, link + 2,
+                       outcome=m.OUTCOME_FULL, out_mask=0)
+        batch = case.send()
+        release = ADMIT_STAGGER * ADMIT_GROUPS + dropped_start + refused_gap + max(sweep) + ADMIT_RELEASE
+        case.wait_mark(release)
+        case.tready(stalled, TREADY_HIGH)
+        case.wait_idle()
+        case.check_delivered(batch)
+        for group in range(ADMIT_GROUPS):
+            case.expect_order(2 * group, fill[group])
+            case.expect_order(2 * group + 1, [held[group]])
+    case.check_counters()
 
 
 # ----------------------------------------------------------------------------

@@ -426,6 +426,20 @@ def test_full_case_wait_drops_one_frame_of_every_port():
     assert all(frame.wait_drop == 0xFFFF and frame.out_mask == 0 for frame in dropped)
 
 
+def test_full_case_refuses_every_frame_after_a_discard():
+    case = g.case_full()
+    first = g.ADMIT_LINK
+    refused = [frame for frame in case.frames if first <= frame.link < first + 3 * g.ADMIT_GROUPS
+               and (frame.link - first) % 3 == 2]
+    dropped = {frame.port: frame for frame in case.frames if first <= frame.link < first + 3 * g.ADMIT_GROUPS
+               and (frame.link - first) % 3 == 0 and frame.length == g.ADMIT_DROPPED}
+    assert all(frame.outcome == m.OUTCOME_FULL and frame.out_mask == 0 for frame in refused)
+    offsets = sorted(frame.start - g.ADMIT_STAGGER * (frame.port // 2) - g.ADMIT_LEAD - 1 - 5 - g.ADMIT_WAIT_LIMIT
+                     for frame in refused)
+    assert offsets == list(range(14, 30))
+    assert all(frame.wait_drop == g.bit(frame.port - 1) and frame.out_mask == 0 for frame in dropped.values())
+
+
 def test_exact_fill_uses_every_word():
     assert sum(m.reservation_words(length, 0) for length in g.EXACT_LOW) == m.FIFO_WORDS
     assert sum(m.reservation_words(length, 1) for length in g.EXACT_HIGH) == m.FIFO_WORDS
