@@ -440,6 +440,19 @@ def test_full_case_refuses_every_frame_after_a_discard():
     assert all(frame.wait_drop == g.bit(frame.port - 1) and frame.out_mask == 0 for frame in dropped.values())
 
 
+def test_police_case_waiting_frames_climb_the_table():
+    case = g.case_police()
+    waiting = [frame for frame in case.frames if frame.port < g.WAITING_PORTS
+               and g.WAITING_LINK <= frame.link < g.WAITING_LINK + g.WAITING_CHAINS]
+    assert len(waiting) == (g.WAITING_RUNTS + 1) * g.WAITING_CHAINS
+    frames = [frame for frame in waiting if frame.length == 64]
+    assert [frame.link for frame in frames] == [g.WAITING_LINK + number for number in range(g.WAITING_CHAINS)]
+    starts = [frame.start for frame in frames]
+    assert all(later - earlier == g.WAITING_SPACING for earlier, later in zip(starts, starts[1:]))
+    assert all(frame.outcome == m.OUTCOME_FORWARD for frame in frames)
+    assert all(frame.outcome == m.OUTCOME_FRAGMENT_RUNT for frame in waiting if frame.length < 64)
+
+
 def test_exact_fill_uses_every_word():
     assert sum(m.reservation_words(length, 0) for length in g.EXACT_LOW) == m.FIFO_WORDS
     assert sum(m.reservation_words(length, 1) for length in g.EXACT_HIGH) == m.FIFO_WORDS
