@@ -18,9 +18,9 @@ module switch_core_tb;
   localparam int MAX_ERRORS  = 40;
   localparam int AXIL_TIMEOUT = 6000;
   localparam int LONG_QUIET   = 800;
-  // The readies fall within six cycles of rst_n and the logic reset two
-  // cycles later, so a read may still complete normally in that time.
-  localparam int RESET_REACH  = 8;
+  // A transaction cut by rst_n may still be answered OKAY if the core
+  // domain completes it before the AXI4-Lite readies fall, within six cycles.
+  localparam int RESET_REACH  = 6;
 
   localparam logic [31:0] ID_VALUE = 32'h5357_4331;
 
@@ -933,7 +933,7 @@ module switch_core_tb;
 
   // With cut_read set, rst_n falls cut_delay cycles after the cycle in
   // which a read of ID is accepted. That read must be answered with SLVERR
-  // unless its data came back before the reset.
+  // unless it is answered OKAY within RESET_REACH cycles of rst_n falling.
   task automatic core_reset(input int hold, input logic [11:0] write_address,
                             input logic [31:0] write_data, input logic [11:0] read_address,
                             input bit cut_read, input int cut_delay);
