@@ -205,12 +205,13 @@ one-grant-ahead rule and the floorplan of specification section 6.
        -1,035,580. Its next frame is dropped, and since a drop leaves the
        entry unchanged the link is dropped for about another 8.1 s.
      - High
-     - A background scrub sets the credit to the time base wherever it lies
-       in the past by less than 2^20 ticks. This changes no verdict
+     - A background scrub moves a credit that lies at least 2^19 ticks in
+       the past to T - 2^19, so a silent link's credit stays in the past half.
+       This changes no verdict and no new credit, also for a lookup that waits
        (interface 2.3).
-     - ``+test=police`` (an entry written with its credit 2^20 - 50 ticks in
-       the past at TICK_CYCLES of 100 is read back moved to the time base,
-       and a frame 60 ticks later is accepted).
+     - ``+test=police`` (credits 1,000 and 2^19 - 8,000 ticks behind left
+       alone, one 2^19 + 1,000 behind moved, and 448 frames that wait behind
+       runts accepted with their own credits while the scrub passes).
    * - R15
      - A runt can only be known after its link ID has gone out for policing.
        A 60-byte frame completes its link ID on beat 2 (cycle 0) and ends on

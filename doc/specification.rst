@@ -578,9 +578,10 @@ Run                     Checks
 ======================  ==============================================================
 ``+test=workload``      Sustained workload, throughput, activity for power
 ``+test=latency``       Policing latency without contention, POL_CYCLES
-``+test=police``        Account test, gap violations, gap 0, credit scrub, credits
-                        written just inside and just beyond the scrub's half of the
-                        time base
+``+test=police``        Account test, gap violations, gap 0, credits moved by the
+                        scrub only when stale (kept in reach, left alone in the
+                        future), frames that wait behind runts keeping their accept
+                        and credit while the scrub passes
 ``+test=lookup``        Link IDs of 1,024 and above, invalid entries, bank rates, all
                         inputs flooding one bank, arrival time of a request that
                         waited for its port's previous verdict, early on one input
@@ -590,12 +591,14 @@ Run                     Checks
                         older request without room holding back a younger one
 ``+test=priority``      Equal timing on every lane, strict priority drain
 ``+test=full``          Admission drops, FIFO reservation, wait limit with mac_tx
-                        stalled
+                        stalled, a full buffer refusing frames that start around
+                        the discard of the frame ahead
 ``+test=errors``        Fragment, runt, over-length, CRC, MAC error and entry length,
                         runts followed at once by good frames, over-length frames
                         behind a frame waiting in the input buffer, the reader
                         coming round a full descriptor queue to a sent frame
-``+test=core_reset``    Core reset alone in mid-traffic, first access after it
+``+test=core_reset``    Core reset alone in mid-traffic, first access after it, an
+                        OKAY answer to a cut read only within six cycles
 ``+test=axil_reset``    AXI4-Lite reset alone in mid-traffic, first access after it
 ``+test=table_race``    Register accesses that meet a lookup of the same entry
 ``+test=random``        Random traffic, masks, priorities and register accesses
