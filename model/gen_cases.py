@@ -807,7 +807,9 @@ WAITING_LINK = 0x180
 WAITING_PORTS = 7
 WAITING_SPACING = 10
 WAITING_CHAINS = 448
-# Least rate of the scrub, in entries a cycle, under the chains' lookups
+# The scrub climbs 0.36 entries a cycle under the chains' lookups when every
+# visit writes back, and 0.48 when only stale credits are written, so a third
+# is taken as its least rate.
 WAITING_SCRUB_RATE = 1 / 3
 WAITING_RUNTS = 3
 WAITING_RUNT_LENGTH = 8
@@ -845,8 +847,8 @@ def scrub_while_waiting(case):
 
     # one data word per input, so each entry takes an index and a command
     case.op(OP_TIME_READ, 2)
-    first = entry(bit(waiting_output(0)), 0, m.MAX_FRAME, WAITING_GAP, 0)
-    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, first.pack() & 0xFFFFFFFF, 2, -WAITING_BEHIND & m.TIME_MASK)
+    word = entry(bit(waiting_output(0)), 0, m.MAX_FRAME, WAITING_GAP, 0).pack()
+    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, word & 0xFFFFFFFF, 2, -WAITING_BEHIND & m.TIME_MASK)
     for port in range(WAITING_PORTS):
         item = entry(bit(waiting_output(port)), 0, m.MAX_FRAME, WAITING_GAP, 0)
         case.write(m.REG_TBL_DATA_HI, item.pack() >> 32)

@@ -434,8 +434,8 @@ def test_full_case_refuses_every_frame_after_a_discard():
     dropped = {frame.port: frame for frame in case.frames if first <= frame.link < first + 3 * g.ADMIT_GROUPS
                and (frame.link - first) % 3 == 0 and frame.length == g.ADMIT_DROPPED}
     assert all(frame.outcome == m.OUTCOME_FULL and frame.out_mask == 0 for frame in refused)
-    offsets = sorted(frame.start - g.ADMIT_STAGGER * (frame.port // 2) - g.ADMIT_LEAD - 1 - 5 - g.ADMIT_WAIT_LIMIT
-                     for frame in refused)
+    discard = g.ADMIT_LEAD + 1 + 5 + g.ADMIT_WAIT_LIMIT
+    offsets = sorted(frame.start - g.ADMIT_STAGGER * (frame.port // 2) - discard for frame in refused)
     assert offsets == list(range(14, 30))
     assert all(frame.wait_drop == g.bit(frame.port - 1) and frame.out_mask == 0 for frame in dropped.values())
 
