@@ -257,9 +257,11 @@ module policer #(
   logic       scrub_lost;
 
   // The scrub takes the cycles that lookups leave free. After SCRUB_WAIT
-  // cycles without one it goes ahead of the lookups once, and that scrub's
-  // write-back is reserved. A free-cycle scrub whose write yields to a read
-  // of its bank is issued again from that entry. A round of the table
+  // cycles without a completed one it goes ahead of the lookups once, and
+  // that scrub's write-back is reserved. A free-cycle scrub whose write
+  // yields to a read of its bank is issued again from that entry, and does
+  // not count as completed, so lost writes cannot hold the scrub back for
+  // longer than that. A round of the table
   // therefore takes at most about 1,024 x 64 cycles, which with the 2^19
   // ticks of a stale credit stays inside the 2^20 ticks after which a
   // silent link's credit would read as in the future.
@@ -267,6 +269,7 @@ module policer #(
 
   logic [5:0] scrub_wait;
   logic       scrub_urgent;
+  logic       scrub_done;
 
   always_comb begin
     scrub_urgent = scrub_wait == 6'(SCRUB_WAIT);
@@ -275,6 +278,7 @@ module policer #(
     lookup_grant = oldest & {16{!register_issue && !(scrub_eligible && scrub_urgent)}};
     tbl_ready = register_issue;
     scrub_index_next = scrub_lost ? wb_index : scrub_index + 10'(scrub_issue);
+    scrub_done = wb_valid & wb_scrub & !scrub_lost;
   end
 
   always_ff @(posedge clk) begin
@@ -288,7 +292,7 @@ module policer #(
                          & ~|(bank_of(tbl_index) & reserved_next);
       scrub_eligible <= sweep_done & ~|(bank_of(scrub_index_next) & reserved_all_next);
       scrub_index <= scrub_index_next;
-      if (scrub_issue || !sweep_done)
+      if (scrub_done || (scrub_issue && scrub_urgent) || !sweep_done)
         scrub_wait <= '0;
       else if (!scrub_urgent)
         scrub_wait <= scrub_wait + 6'd1;
