@@ -1532,6 +1532,7 @@ proc eco_timing_round {setup_margin hold_margin {slew_pins {}}} {
   set before [net_snapshot]
   remove_fillers
   global_route -start_incremental
+  drop_spare_hold_buffers $setup_margin $hold_margin
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   unset_dont_use $::hold_cells
   repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
@@ -1541,6 +1542,36 @@ proc eco_timing_round {setup_margin hold_margin {slew_pins {}}} {
   join_band_group
   detailed_placement
   return [reroute_changed $before]
+}
+
+# Hold buffers are sized at the tree stage from placement estimates, and
+# on the extracted layout some are no longer needed. Those on paths short
+# of the setup margin whose endpoint keeps more than the hold margin are
+# taken out, and the hold repair that follows puts back what the extracted
+# layout needs.
+proc drop_spare_hold_buffers {setup_margin hold_margin} {
+  set spare {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                      -group_path_count 2000 -endpoint_path_count 1] {
+    set endpoint [$path_end pin]
+    if {[get_property $endpoint slack_min] <= $hold_margin} {
+      continue
+    }
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL" || [$pin is_top_level_port]} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[string match hold* $name] && [lsearch -exact $spare $name] < 0} {
+        lappend spare $name
+      }
+    }
+  }
+  puts "eco: [llength $spare] hold buffers on paths short of the setup margin taken out"
+  if {[llength $spare] > 0} {
+    remove_buffers {*}$spare
+  }
 }
 
 # A round on slews alone, for the misses that the new routes of a timing
