@@ -261,7 +261,8 @@ module policer #(
   // that scrub's write-back is reserved. A free-cycle scrub whose write
   // yields to a read of its bank is issued again from that entry, and does
   // not count as completed, so lost writes cannot hold the scrub back for
-  // longer than that. A round of the table
+  // longer than that. A completion is taken a cycle late, off the issue
+  // pick's path. A round of the table
   // therefore takes at most about 1,024 x 64 cycles, which with the 2^19
   // ticks of a stale credit stays inside the 2^20 ticks after which a
   // silent link's credit would read as in the future.
@@ -278,7 +279,6 @@ module policer #(
     lookup_grant = oldest & {16{!register_issue && !(scrub_eligible && scrub_urgent)}};
     tbl_ready = register_issue;
     scrub_index_next = scrub_lost ? wb_index : scrub_index + 10'(scrub_issue);
-    scrub_done = wb_valid & wb_scrub & !scrub_lost;
   end
 
   always_ff @(posedge clk) begin
@@ -287,11 +287,13 @@ module policer #(
       scrub_eligible <= 1'b0;
       scrub_index <= '0;
       scrub_wait <= '0;
+      scrub_done <= 1'b0;
     end else begin
       register_eligible <= sweep_done & tbl_valid & !register_issue
                          & ~|(bank_of(tbl_index) & reserved_next);
       scrub_eligible <= sweep_done & ~|(bank_of(scrub_index_next) & reserved_all_next);
       scrub_index <= scrub_index_next;
+      scrub_done <= wb_valid & wb_scrub & !scrub_lost;
       if (scrub_done || (scrub_issue && scrub_urgent) || !sweep_done)
         scrub_wait <= '0;
       else if (!scrub_urgent)
