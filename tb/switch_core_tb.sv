@@ -14,6 +14,7 @@ module switch_core_tb;
   localparam int MAX_FRAMES  = 4096;
   localparam int MAX_OPS     = 4096;
   localparam int MAX_BYTES   = 2048;
+  localparam int RX_DEPTH    = 8192;
   localparam int LOG_DEPTH   = 1024;
   localparam int MAX_ERRORS  = 40;
   localparam int AXIL_TIMEOUT = 6000;
@@ -69,6 +70,7 @@ module switch_core_tb;
   localparam logic [7:0] OP_DELAYS          = 8'h1D;
   localparam logic [7:0] OP_SAME_DELAYS     = 8'h1E;
   localparam logic [7:0] OP_ARRIVAL_CREDIT  = 8'h1F;
+  localparam logic [7:0] OP_REPEAT          = 8'h20;
 
   localparam int TIME_MASK = 32'h001F_FFFF;
   localparam int ARRIVAL_STAMP_CYCLE = 3;
@@ -200,7 +202,8 @@ module switch_core_tb;
   int          sent_cycle   [MAX_FRAMES];
 
   // receive drivers
-  int   rx_queue [PORTS][MAX_FRAMES];
+  int   rx_queue [PORTS][RX_DEPTH];
+  int   rx_delay [PORTS][RX_DEPTH];
   int   rx_head [PORTS];
   int   rx_tail [PORTS];
   int   rx_frame [PORTS];
@@ -539,8 +542,9 @@ module switch_core_tb;
       int id;
       rx_noise[port] = next_noise(rx_noise[port]);
       if (rx_frame[port] < 0 && rx_head[port] != rx_tail[port]) begin
-        id = rx_queue[port][rx_head[port]];
-        if (frame_mark[id] >= 0 && now >= frame_mark[id] + frame_start[id]) begin
+        id = rx_queue[port][rx_head[port] % RX_DEPTH];
+        if (frame_mark[id] >= 0 && now >= frame_mark[id] + rx_delay[port][rx_head[port] % RX_DEPTH]
+                                           + frame_start[id]) begin
           rx_frame[port] = id;
           rx_beat[port] = 0;
           rx_head[port]++;
@@ -713,11 +717,18 @@ module switch_core_tb;
     end
   endtask
 
-  function automatic void queue_frame(input int id, input int mark);
+  // A frame queued again starts delay cycles later than its first sending,
+  // so one record can stand for a periodic load.
+  function automatic void queue_frame(input int id, input int mark, input int delay = 0);
     int port;
     port = frame_port[id];
     frame_mark[id] = mark;
-    rx_queue[port][rx_tail[port]] = id;
+    if (rx_tail[port] - rx_head[port] >= RX_DEPTH) begin
+      fail($sformatf("input %0d: more than %0d frames queued", port, RX_DEPTH));
+      return;
+    end
+    rx_queue[port][rx_tail[port] % RX_DEPTH] = id;
+    rx_delay[port][rx_tail[port] % RX_DEPTH] = delay;
     rx_tail[port]++;
     if (!frame_flags[id][FLAG_MAY_LOSE] && !frame_flags[id][FLAG_NO_ORDER])
       deliveries_pending += $countones(frame_mask[id]);
@@ -1335,6 +1346,15 @@ module switch_core_tb;
           for (int id = int'(b); id < int'(b) + int'(c); id++)
             queue_frame(id, d == 0 ? mark : -1);
         end
+        OP_REPEAT: begin
+          int mark;
+          @(negedge clk);
+          mark = cycle + 2;
+          last_mark = mark;
+          for (int round = 0; round < int'(e); round++)
+            for (int id = int'(b); id < int'(b) + int'(c); id++)
+              queue_frame(id, mark, round * int'(d));
+        end
         OP_WAIT: wait_cycles(int'(b));
         OP_WAIT_MARK: begin
           while (cycle < last_mark + int'(b))
@@ -1386,12 +1406,23 @@ module switch_core_tb;
           credit = int'(data[20:0]);
           if (data[31:21] !== b[31:21])
             fail($sformatf("read %h: %h, expected upper bits %h", a[11:0], data, b[31:21]));
-          if (e == 0 && credit != ((time_slot[c] + int'(d)) & TIME_MASK))
-            fail($sformatf("credit %0d, expected %0d", credit, (time_slot[c] + int'(d)) & TIME_MASK));
-          if (e == 1 && (((credit - int'(d) - time_slot[0]) & TIME_MASK)
-                         > ((time_slot[1] - time_slot[0]) & TIME_MASK)))
-            fail($sformatf("credit %0d not moved to T - %0d for a T between %0d and %0d", credit,
-                           (-int'(d)) & TIME_MASK, time_slot[0], time_slot[1]));
+          case (e[1:0])
+            2'd0: if (credit != ((time_slot[c] + int'(d)) & TIME_MASK))
+              fail($sformatf("credit %0d, expected %0d", credit, (time_slot[c] + int'(d)) & TIME_MASK));
+            2'd1: if (((credit - int'(d) - time_slot[0]) & TIME_MASK)
+                      > ((time_slot[1] - time_slot[0]) & TIME_MASK))
+              fail($sformatf("credit %0d not moved to T - %0d for a T between %0d and %0d", credit,
+                             (-int'(d)) & TIME_MASK, time_slot[0], time_slot[1]));
+            default: begin
+              int behind;
+              behind = (time_slot[c] + int'(d) - credit) & TIME_MASK;
+              if (behind > int'(e[31:8]))
+                fail($sformatf("credit %0d last moved to T - %0d %0d ticks before T = %0d, more than %0d",
+                               credit, (-int'(d)) & TIME_MASK, behind, time_slot[c], e[31:8]));
+            end
+          endcase
+          if (e[2] && receive_idle())
+            fail($sformatf("read %h: the load on the inputs ended before the read", a[11:0]));
         end
         OP_MEASURE: measure(int'(b), int'(c), int'(d));
         OP_POL_CHECK: begin
