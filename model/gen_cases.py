@@ -57,6 +57,7 @@ OP_OUTCOMES = 0x1C
 OP_DELAYS = 0x1D
 OP_SAME_DELAYS = 0x1E
 OP_ARRIVAL_CREDIT = 0x1F
+OP_REPEAT = 0x20
 
 # A fragment refused at admission counts in DROP_FULL, one admitted in DROP_ERROR
 EITHER_COUNTERS = ("DROP_FULL", "DROP_ERROR")
@@ -304,9 +305,45 @@ class Case:
         return frame
 
     def send(self, anchor=ANCHOR_NOW):
+        batch = self.enter_pending()
+        self.evaluate(batch)
+        self.op(OP_SEND, 0, batch[0].frame_id if batch else len(self.frames), len(batch), anchor)
+        end = max((frame.actual_start + beats(frame.length) for frame in batch), default=0)
+        for hypothesis in self.hypotheses:
+            hypothesis["now"] += hypothesis["extra"] + end + QUIET_CYCLES
+        return batch
+
+    def send_repeated(self, period, rounds):
+        """Sends the pending frames every period cycles, rounds times in all.
+
+        Every round must meet the same verdicts, so the frames may not be
+        forwarded and may not depend on a credit. Each input's frames must
+        start within the period and last no longer than it, so that a round
+        never falls behind the one before.
+        """
+        batch = self.enter_pending()
+        before = {name: list(values) for name, values in self.counters.items()}
+        self.evaluate(batch)
+        busy = [0] * m.PORTS
+        for frame in batch:
+            entry = self.table.get(frame.link)
+            assert frame.outcome != m.OUTCOME_FORWARD and not frame.may_lose
+            assert entry is None or not entry.valid or entry.mask == 0 or entry.gap == 0
+            assert frame.actual_start < period
+            busy[frame.port] += beats(frame.length)
+        assert max(busy) <= period
+        for name, values in self.counters.items():
+            for port in range(m.PORTS):
+                values[port] = before[name][port] + rounds * (values[port] - before[name][port])
+        self.op(OP_REPEAT, 0, batch[0].frame_id, len(batch), period, rounds)
+        for hypothesis in self.hypotheses:
+            hypothesis["now"] += hypothesis["extra"] + rounds * period + QUIET_CYCLES
+        return batch
+
+    def enter_pending(self):
+        """Numbers the pending frames and places each after its input's previous one."""
         batch = sorted(self.pending, key=lambda frame: (frame.start, frame.port))
         self.pending = []
-        first = len(self.frames)
         port_free = [None] * m.PORTS
         for frame in batch:
             frame.frame_id = len(self.frames)
@@ -314,11 +351,6 @@ class Case:
             previous_end = port_free[frame.port]
             frame.actual_start = frame.start if previous_end is None else max(frame.start, previous_end)
             port_free[frame.port] = frame.actual_start + beats(frame.length)
-        self.evaluate(batch)
-        self.op(OP_SEND, 0, first, len(batch), anchor)
-        end = max((frame.actual_start + beats(frame.length) for frame in batch), default=0)
-        for hypothesis in self.hypotheses:
-            hypothesis["now"] += hypothesis["extra"] + end + QUIET_CYCLES
         return batch
 
     def evaluate(self, batch):

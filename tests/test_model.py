@@ -453,6 +453,32 @@ def test_police_case_waiting_frames_climb_the_table():
     assert all(frame.outcome == m.OUTCOME_FRAGMENT_RUNT for frame in waiting if frame.length < 64)
 
 
+def test_repeated_send_scales_counters():
+    case = g.Case("probe", 1000, "probe")
+    case.table_write(7, g.entry(g.bit(2), valid=False))
+    case.frame(3, 0, 64, 7)
+    case.frame(5, 4, 64, 7)
+    batch = case.send_repeated(16, 10)
+    assert [frame.outcome for frame in batch] == [m.OUTCOME_POLICE] * 2
+    assert case.counters["RX_FRAMES"][3] == case.counters["DROP_POLICE"][5] == 10
+    op = int(case.ops[-1], 16)
+    assert op >> 152 == g.OP_REPEAT and op & 0xFFFFFFFF == 10 and op >> 32 & 0xFFFFFFFF == 16
+
+
+def test_repeated_send_rejects_a_load_that_cannot_repeat():
+    forwarded = g.Case("probe", 1000, "probe")
+    forwarded.table_write(7, g.entry(g.bit(2)))
+    forwarded.frame(3, 0, 64, 7)
+    with pytest.raises(AssertionError):
+        forwarded.send_repeated(16, 10)
+    backlog = g.Case("probe", 1000, "probe")
+    backlog.table_write(7, g.entry(g.bit(2), valid=False))
+    backlog.frame(3, 0, 64, 7)
+    backlog.frame(3, 0, 64, 7)
+    with pytest.raises(AssertionError):
+        backlog.send_repeated(16, 10)
+
+
 def test_exact_fill_uses_every_word():
     assert sum(m.reservation_words(length, 0) for length in g.EXACT_LOW) == m.FIFO_WORDS
     assert sum(m.reservation_words(length, 1) for length in g.EXACT_HIGH) == m.FIFO_WORDS
