@@ -581,7 +581,8 @@ Run                     Checks
 ``+test=police``        Account test, gap violations, gap 0, credits moved by the
                         scrub only when stale (kept in reach, left alone in the
                         future), frames that wait behind runts keeping their accept
-                        and credit while the scrub passes
+                        and credit while the scrub passes, every stale credit moved
+                        within a round of the table under a steady load on one bank
 ``+test=lookup``        Link IDs of 1,024 and above, invalid entries, bank rates, all
                         inputs flooding one bank, arrival time of a request that
                         waited for its port's previous verdict, early on one input

@@ -735,7 +735,7 @@ def chain_link_cycles(frames):
 # ----------------------------------------------------------------------------
 
 def case_police():
-    case = Case("police", 50000, "policing verdicts and counters")
+    case = Case("police", 140000, "policing verdicts and counters")
 
     # links without a usable entry
     case.table_write(9, entry(bit(4)))
@@ -828,6 +828,9 @@ def case_police():
     case.note(8)
 
     scrub_window_edges(case)
+    case.note(9)
+
+    scrub_under_load(case)
     return case
 
 
@@ -1013,6 +1016,91 @@ def scrub_window_edges(case):
     assert outcomes == [m.OUTCOME_FORWARD, m.OUTCOME_FORWARD, m.OUTCOME_POLICE, m.OUTCOME_POLICE] * 4
     case.wait_idle()
     case.check_delivered(batch)
+    case.check_counters()
+
+
+# ----------------------------------------------------------------------------
+# Scrub rounds under a steady load
+# ----------------------------------------------------------------------------
+
+# A round of the table at one entry in every 64 cycles
+SCRUB_ROUND_CYCLES = m.TABLE_ENTRIES * 64
+SCRUB_ROUND_SLACK = 64
+LOAD_LINK = 0x3C0
+LOAD_PORTS = 4
+LOAD_PERIOD = 16
+LOAD_STAGGER = 4
+LOAD_BLOCK = 0x380
+LOAD_BLOCK_SIZE = 32
+LOAD_BEHIND = 1000
+LOAD_LEAD = 4000
+LOAD_READ_CYCLES = 64
+READ_ROUND = 2
+READ_UNDER_LOAD = 4
+
+
+def load_links():
+    """Links of the load, all in the bank of LOAD_LINK."""
+    bank = m.table_bank(LOAD_LINK)
+    links = [link for link in range(LOAD_LINK, m.TABLE_ENTRIES) if m.table_bank(link) == bank]
+    return links[:LOAD_PORTS]
+
+
+def scrub_under_load(case):
+    """Every stale credit is moved within a round of the table under a steady load.
+
+    Four inputs send back-to-back 64-byte frames, four cycles apart, on
+    invalid entries of one bank, so every frame is policed away and that bank
+    sees a lookup every four cycles. Stale credits are written into 32
+    neighbouring entries, 8 in each bank. In whatever order the scrub visits
+    the table, a round takes at most 1,024 x 64 cycles, and each visit moves
+    a stale credit to the time base less 2^19. The entries are read a round
+    and LOAD_LEAD cycles after the load starts, while it still runs, and each
+    credit must have been moved within a round of the time base read after
+    it. A scrub that stops on one entry within LOAD_LEAD cycles of the start
+    leaves every other credit of the block older than a round by then. The
+    reads can free such a scrub, so the entries read first decide.
+    """
+    assert case.tick_cycles() == 1
+    links = load_links()
+    block = range(LOAD_BLOCK, LOAD_BLOCK + LOAD_BLOCK_SIZE)
+    assert not set(links) & set(block) and LOAD_BEHIND < m.SCRUB_STALE_TICKS
+    for link in links:
+        case.table_write(link, entry(bit(0), valid=False))
+
+    # one data word, so each entry takes an index and a command
+    item = entry(bit(1), 0, m.MAX_FRAME, 0, 0, valid=False)
+    case.op(OP_TIME_READ, 2)
+    offset = -(m.SCRUB_STALE_TICKS + LOAD_BEHIND) & m.TIME_MASK
+    case.op(OP_WRITE_CREDIT, m.REG_TBL_DATA_LO, item.pack() & 0xFFFFFFFF, 2, offset)
+    case.write(m.REG_TBL_DATA_HI, item.pack() >> 32)
+    for link in block:
+        case.write(m.REG_TBL_INDEX, link)
+        case.write(m.REG_TBL_CMD, m.TBL_CMD_WRITE)
+        case.table[link] = item
+        for hypothesis in case.hypotheses:
+            held = item.copy()
+            held.credit = (hypothesis["now"] - m.SCRUB_STALE_TICKS) & m.TIME_MASK
+            hypothesis["table"][link] = held
+            case.track_credit(hypothesis, link)
+
+    # the load outlasts the wait and every read
+    limit = SCRUB_ROUND_CYCLES + SCRUB_ROUND_SLACK
+    wait = limit + LOAD_LEAD
+    rounds = m.ceil_div(wait + LOAD_BLOCK_SIZE * LOAD_READ_CYCLES, LOAD_PERIOD)
+    for port, link in enumerate(links):
+        case.frame(port, LOAD_STAGGER * port, 64, link)
+    batch = case.send_repeated(LOAD_PERIOD, rounds)
+    assert all(frame.outcome == m.OUTCOME_POLICE for frame in batch)
+
+    case.wait_mark(wait)
+    for link in block:
+        case.write(m.REG_TBL_INDEX, link)
+        case.write(m.REG_TBL_CMD, m.TBL_CMD_READ)
+        case.op(OP_TIME_READ, 1)
+        case.op(OP_READ_CREDIT, m.REG_TBL_DATA_LO, item.pack() & 0xFFFFFFFF, 1,
+                -m.SCRUB_STALE_TICKS & m.TIME_MASK, READ_ROUND | READ_UNDER_LOAD | limit << 8)
+    case.wait_idle()
     case.check_counters()
 
 

@@ -479,6 +479,35 @@ def test_repeated_send_rejects_a_load_that_cannot_repeat():
         backlog.send_repeated(16, 10)
 
 
+def test_scrub_load_shares_one_bank_and_spares_the_block():
+    links = g.load_links()
+    block = range(g.LOAD_BLOCK, g.LOAD_BLOCK + g.LOAD_BLOCK_SIZE)
+    assert len({m.table_bank(link) for link in links}) == 1 and len(links) == g.LOAD_PORTS
+    assert not set(links) & set(block)
+    assert sorted(m.table_bank(link) for link in block) == sorted(list(range(4)) * (g.LOAD_BLOCK_SIZE // 4))
+    assert g.LOAD_STAGGER * g.LOAD_PORTS == g.LOAD_PERIOD == g.beats(64)
+
+
+def test_scrub_load_outlasts_a_round_and_the_reads():
+    case = g.case_police()
+    load = [frame for frame in case.frames if frame.link in g.load_links()]
+    assert [frame.port for frame in load] == list(range(g.LOAD_PORTS))
+    assert all(frame.outcome == m.OUTCOME_POLICE for frame in load)
+    ops = [int(line, 16) for line in case.ops]
+    repeat = [op for op in ops if op >> 152 == g.OP_REPEAT]
+    assert len(repeat) == 1
+    rounds = repeat[0] & 0xFFFFFFFF
+    limit = m.TABLE_ENTRIES * 64 + g.SCRUB_ROUND_SLACK
+    assert rounds * g.LOAD_PERIOD >= limit + g.LOAD_LEAD + g.LOAD_BLOCK_SIZE * g.LOAD_READ_CYCLES
+    for port in range(g.LOAD_PORTS):
+        earlier = [frame for frame in case.frames
+                   if frame.port == port and frame.outcome == m.OUTCOME_POLICE and frame not in load]
+        assert case.counters["DROP_POLICE"][port] == rounds + len(earlier)
+    reads = [op for op in ops if op >> 152 == g.OP_READ_CREDIT and op & 0xFF == g.READ_ROUND | g.READ_UNDER_LOAD]
+    assert len(reads) == g.LOAD_BLOCK_SIZE and all(op >> 8 & 0xFFFFFF == limit for op in reads)
+    assert m.SCRUB_STALE_TICKS + g.LOAD_BEHIND + rounds * g.LOAD_PERIOD < m.TIME_HALF
+
+
 def test_exact_fill_uses_every_word():
     assert sum(m.reservation_words(length, 0) for length in g.EXACT_LOW) == m.FIFO_WORDS
     assert sum(m.reservation_words(length, 1) for length in g.EXACT_HIGH) == m.FIFO_WORDS
