@@ -114,6 +114,7 @@ module policer #(
   logic              wb_valid;
   logic              wb_write;
   logic              wb_scrub;
+  logic              wb_urgent;
   logic [9:0]        wb_index;
   logic [3:0]        wb_bank;
   logic [63:0]       wb_word;
@@ -257,28 +258,36 @@ module policer #(
   logic       scrub_lost;
 
   // The scrub takes the cycles that lookups leave free. After SCRUB_WAIT
-  // cycles without a completed one it goes ahead of the lookups once, and
-  // that scrub's write-back is reserved. A free-cycle scrub whose write
-  // yields to a read of its bank is issued again from that entry, and does
-  // not count as completed, so lost writes cannot hold the scrub back for
-  // longer than that. A completion is taken a cycle late, off the issue
-  // pick's path. A round of the table
-  // therefore takes at most about 1,024 x 64 cycles, which with the 2^19
-  // ticks of a stale credit stays inside the 2^20 ticks after which a
-  // silent link's credit would read as in the future.
-  localparam int SCRUB_WAIT = 63;
+  // cycles without progress it goes ahead of the lookups once, and that
+  // scrub's write-back is reserved. A free-cycle scrub whose write yields to
+  // a read of its bank is issued again from that entry. The scrubs issued
+  // behind it are then repeated, so for the three cycles after a yield
+  // neither their completions count as progress nor their yields restart
+  // the pointer. No free-cycle scrub issues in the last SCRUB_QUIET cycles
+  // of the wait, so the pointer has settled on the oldest entry not done
+  // when the urgent scrub issues. A round of the table therefore takes at
+  // most about 1,024 x 64 cycles, which with the 2^19 ticks of a stale
+  // credit stays inside the 2^20 ticks after which a silent link's credit
+  // would read as in the future.
+  localparam int SCRUB_WAIT  = 63;
+  localparam int SCRUB_QUIET = 4;
 
   logic [5:0] scrub_wait;
   logic       scrub_urgent;
+  logic       scrub_quiet;
+  logic       scrub_restart;
+  logic [2:0] scrub_shadow;
   logic       scrub_done;
 
   always_comb begin
     scrub_urgent = scrub_wait == 6'(SCRUB_WAIT);
+    scrub_quiet = scrub_wait >= 6'(SCRUB_WAIT - SCRUB_QUIET);
     register_issue = register_eligible & tbl_valid;
-    scrub_issue = scrub_eligible & !register_issue & (scrub_urgent | ~|eligible);
+    scrub_issue = scrub_eligible & !register_issue & (scrub_urgent | (~|eligible & !scrub_quiet));
     lookup_grant = oldest & {16{!register_issue && !(scrub_eligible && scrub_urgent)}};
     tbl_ready = register_issue;
-    scrub_index_next = scrub_lost ? wb_index : scrub_index + 10'(scrub_issue);
+    scrub_restart = scrub_lost & ~|scrub_shadow;
+    scrub_index_next = scrub_restart ? wb_index : scrub_index + 10'(scrub_issue);
   end
 
   always_ff @(posedge clk) begin
@@ -287,13 +296,18 @@ module policer #(
       scrub_eligible <= 1'b0;
       scrub_index <= '0;
       scrub_wait <= '0;
+      scrub_shadow <= '0;
       scrub_done <= 1'b0;
     end else begin
       register_eligible <= sweep_done & tbl_valid & !register_issue
                          & ~|(bank_of(tbl_index) & reserved_next);
       scrub_eligible <= sweep_done & ~|(bank_of(scrub_index_next) & reserved_all_next);
       scrub_index <= scrub_index_next;
-      scrub_done <= wb_valid & wb_scrub & !scrub_lost;
+      scrub_shadow <= {scrub_shadow[1:0], scrub_restart};
+
+      // Progress is a free-cycle scrub that completed outside a restart's
+      // shadow, taken a cycle late, or the issue of the urgent one
+      scrub_done <= wb_valid & wb_scrub & !wb_urgent & !scrub_lost & ~|scrub_shadow;
       if (scrub_done || (scrub_issue && scrub_urgent) || !sweep_done)
         scrub_wait <= '0;
       else if (!scrub_urgent)
@@ -556,6 +570,7 @@ module policer #(
   always_ff @(posedge clk) begin
     wb_index <= s3_index;
     wb_scrub <= scrub;
+    wb_urgent <= s3_urgent;
     wb_bank <= s3_bank;
     wb_word <= wb_word_next;
     verdict_mask <= word[62:47];
