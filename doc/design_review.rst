@@ -485,3 +485,69 @@ runs/r7_grid_and_branch.rst and runs/r11_trunk_and_adders.rst).
      - The coarse delay cells are the LVT ``HB4xp67`` (c7316eb).
      - ``make clock-transition``: 54.6 ps at SS on TR31's layout
        (runs/r11_trunk_and_adders.rst).
+
+6. Findings on the frozen RTL
+=============================
+
+Four faults were found in the RTL frozen at 58df573 and in the clock-trunk
+rule after the clean run of 1dba0a5. Each changed the RTL or the flow, and
+each has a bench phase or a check that fails without the fix. The new
+layouts are recorded in runs/r13_rtl_mends.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R36
+     - A dropped head frame's descriptor was freed a cycle before the
+       buffer reader passed it. In that cycle the entry at the reader's
+       index was neither valid nor read, the needed word fell back to the
+       write pointer and admission saw an empty buffer. A frame starting in
+       that cycle was admitted without room, and one longer than the unread
+       beats of the frame behind the dropped one overwrote them, after which
+       that frame never crossed and its grants held every output.
+     - High
+     - A head entry retires only once the reader has read it out or
+       skipped it (interface 2.2).
+     - ``+test=full``, phase 10: 16 offsets around the discard on eight
+       input pairs, every late frame refused.
+   * - R37
+     - The scrub set any past credit to the current time, which can be
+       later than the arrival time of a lookup still waiting behind its
+       port's earlier verdicts. A frame that met its full credit was then
+       dropped, and an accepted one left T + B in place of max(t, C) + B.
+     - High
+     - The scrub moves only a credit at least 2^19 ticks old, to T - 2^19
+       (interface 2.3). Every waiting stamp is later than that, so both
+       credits are in the past for it.
+     - ``+test=police``, phase 8: 448 chains of three runts and a frame
+       climbing the table behind the scrub, every frame forwarded and its
+       credit read back.
+   * - R38
+     - A free-cycle scrub whose write yielded to a lookup was issued again,
+       but its issue, and the completions of the two scrubs issued behind
+       it, cleared the wait for the urgent scrub. Under a steady load on
+       one bank the pointer stayed on one entry for as long as the load
+       lasted, against one entry in every 64 cycles.
+     - Medium
+     - Completions in the three cycles after a yield do not count, no
+       free-cycle scrub issues in the last four cycles of the wait, and the
+       urgent scrub's completion does not clear the wait again
+       (specification 3.1).
+     - ``+test=police``, last phase: every stale credit of a block moved
+       within a round of the table while a one-bank load runs.
+   * - R39
+     - The flow's trunk selection and the clock-trunk report took each
+       clock gate as a leaf, so the nets from a gate's tree buffer to the
+       buffers below it (gates of 89 to 122 flops) were neither held to the
+       trunk layers nor judged.
+     - Medium
+     - Both follow the clock through gates. A net whose pins lie within
+       pin-access reach of each other (a gate and the buffer against it)
+       has no trunk wire to judge and is counted apart.
+     - ``make clock-trunk`` on both levels, and ``make clock-trunk-bad``.

@@ -174,10 +174,13 @@ from the pending requests in age order, the oldest whose bank is free in its
 read cycle (not taken by a write-back). Register operations and the scrub take
 issue slots in the same stream. The scrub takes cycles that lookups leave
 free, and its write-back then yields to a read of its bank, after which it is
-issued again from that entry. After 63 cycles without a scrub one goes ahead of
-the lookups with its write-back reserved, so a round of the table takes at
-most about 65,536 cycles under any load and an uncontended lookup is never
-delayed by the scrub. A lookup reads the forwarded word of an
+issued again from that entry. The scrubs already issued behind it are repeated
+as well, so their completions in the three cycles after the yield do not count
+as progress. After 63 cycles without progress one scrub goes ahead of the
+lookups with its write-back reserved, and no free-cycle scrub issues in the
+four cycles before it, so that it takes the oldest entry not yet done. A round
+of the table therefore takes at most about 65,536 cycles under any load, and
+an uncontended lookup is never delayed by the scrub. A lookup reads the forwarded word of an
 operation on the same entry that has not yet written back, at cycle 5 from the
 write-back register and at cycle 6 from the newer one, so a write-back never
 restores an old word. The sweep after each core reset writes zero to all 256
