@@ -21,7 +21,10 @@ extraction after the ECO; PR24 is a whole sign-off whose figures were lost with
 the machine (only its verdict is known), TR29 the flow's figure of the same
 build, and PR26 and TR30 sign-off subsets (parasitics, slack, electrical). A trial's
 commit is the one it ran on top of, and its change is given in the record;
-TR19's DRC column gives the router's violations when it was stopped.
+TR19's DRC column gives the router's violations when it was stopped, as does
+TR34's. PR29, PR30 and TR37 are sign-off subsets, TR33 and TR35 the flow's
+own extraction after the ECO, and TR35 ran with the policer of dd5fc98 on top
+of 1df5420.
 
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
 Run   Commit        Level        Stage reached    WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Record
@@ -80,4 +83,10 @@ TR31  92f3d90       switch_core  ECO (trial)      -3.7      --        +11.6     
 PR27  1dba0a5       port_group   sign-off         +3.1      0         +9.1      0         0      60,002       r12_clean_run.rst
 TR32  1dba0a5       switch_core  sign-off         +0.4      0         +11.6     0         0      74,778       r12_clean_run.rst
 PR28  38ec512       port_group   release run      +3.1      0         +9.1      0         0      60,002       r12_clean_run.rst
+PR29  9b08217       port_group   sign-off subset  -2.5      -3.0      +9.4      0         --     --           r13_rtl_mends.rst
+TR33  9b08217       switch_core  ECO              +1.1      0         +7.1      0         --     --           r13_rtl_mends.rst
+PR30  b8c3034       port_group   sign-off subset  +2.4      0         +9.0      0         --     --           r13_rtl_mends.rst
+TR34  1df5420       switch_core  ECO (stopped)    --        --        --        0         3263   --           r13_rtl_mends.rst
+TR35  1df5420       switch_core  ECO (trial)      +12.2     0         +5.0      0         --     --           r13_rtl_mends.rst
+TR37  30ecbcb       switch_core  sign-off subset  +8.1      0         +11.1     0         --     --           r13_rtl_mends.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
