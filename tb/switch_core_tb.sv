@@ -71,6 +71,7 @@ module switch_core_tb;
   localparam logic [7:0] OP_SAME_DELAYS     = 8'h1E;
   localparam logic [7:0] OP_ARRIVAL_CREDIT  = 8'h1F;
   localparam logic [7:0] OP_REPEAT          = 8'h20;
+  localparam logic [7:0] OP_SAME_ADMISSION  = 8'h21;
 
   localparam int TIME_MASK = 32'h001F_FFFF;
   localparam int ARRIVAL_STAMP_CYCLE = 3;
@@ -942,6 +943,44 @@ module switch_core_tb;
     $display("NOTE same delays: %0d frames, link-ID beat to mac_tx by number%s", checked, line);
   endtask
 
+  // The n-th frame of each input must be sent exactly when the n-th frame
+  // of the first input was. Frames that may be refused must include one of
+  // each outcome on the first input, so that a sweep is seen to straddle
+  // the cycle in which admission changes.
+  task automatic check_same_admission(input int first, input int count);
+    int rank [PORTS];
+    bit reference [int];
+    int admitted;
+    int refused;
+    string line;
+    for (int port = 0; port < PORTS; port++)
+      rank[port] = 0;
+    admitted = 0;
+    refused = 0;
+    line = "";
+    for (int id = first; id < first + count; id++) begin
+      int port;
+      bit sent;
+      port = frame_port[id];
+      sent = delivered[id] != '0;
+      if (!reference.exists(rank[port])) begin
+        reference[rank[port]] = sent;
+        if (frame_flags[id][FLAG_MAY_LOSE]) begin
+          admitted += int'(sent);
+          refused += int'(!sent);
+          line = {line, sent ? " 1" : " 0"};
+        end
+      end else if (sent != reference[rank[port]]) begin
+        fail($sformatf("same admission: frame %0d (input %0d, number %0d) %0s where the first input's was %0s",
+                       id, port, rank[port], sent ? "sent" : "refused", sent ? "refused" : "sent"));
+      end
+      rank[port]++;
+    end
+    $display("NOTE same admission: frames that may be refused, sent by number%s", line);
+    if (admitted == 0 || refused == 0)
+      fail($sformatf("same admission: %0d of the frames that may be refused sent, %0d refused", admitted, refused));
+  endtask
+
   // With cut_read set, rst_n falls cut_delay cycles after the cycle in
   // which a read of ID is accepted. That read must be answered with SLVERR
   // unless it is answered OKAY within RESET_REACH cycles of rst_n falling.
@@ -1464,6 +1503,7 @@ module switch_core_tb;
         OP_OUTCOMES: check_outcomes(int'(b), int'(c), d[15:0], e[0]);
         OP_DELAYS: report_delays(int'(b), int'(c), int'(a));
         OP_SAME_DELAYS: check_same_delays(int'(b), int'(c));
+        OP_SAME_ADMISSION: check_same_admission(int'(b), int'(c));
         OP_ARRIVAL_CREDIT: arrival_credit(a[15:0], int'(b), int'(c), int'(d), e[0]);
         OP_RACE: race(a[15:0], int'(b), int'(c), int'(d[15:8]), int'(d[7:0]), int'(e));
         OP_SAME_CYCLE: begin
