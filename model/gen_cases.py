@@ -58,6 +58,7 @@ OP_DELAYS = 0x1D
 OP_SAME_DELAYS = 0x1E
 OP_ARRIVAL_CREDIT = 0x1F
 OP_REPEAT = 0x20
+OP_SAME_ADMISSION = 0x21
 
 # A fragment refused at admission counts in DROP_FULL, one admitted in DROP_ERROR
 EITHER_COUNTERS = ("DROP_FULL", "DROP_ERROR")
@@ -1597,9 +1598,12 @@ def multicast_room_wait(case):
 # ----------------------------------------------------------------------------
 
 def case_priority():
-    case = Case("priority", 26000, "strict priority at the output")
+    case = Case("priority", 34000, "strict priority at the output")
     same_timing(case)
     case.note(1)
+
+    release_after_send(case)
+    case.note(2)
 
     case.table_write(0x030, entry(bit(4), 0, 256))
     case.table_write(0x031, entry(bit(4), 1, 128))
@@ -1613,7 +1617,7 @@ def case_priority():
     case.wait_idle()
     case.check_delivered(batch)
     case.expect_order(4, [low[0]] + high + low[1:])
-    case.note(2)
+    case.note(3)
 
     # no preemption of a frame being sent
     case.table_write(0x032, entry(bit(6), 0, m.MAX_FRAME))
@@ -1626,7 +1630,7 @@ def case_priority():
     case.wait_idle()
     case.check_delivered(batch)
     case.expect_order(6, [first, later_high, later_low])
-    case.note(3)
+    case.note(4)
 
     # mixed priorities from one input under random stalls
     case.table_write(0x034, entry(bit(11), 0, 400))
@@ -1640,7 +1644,7 @@ def case_priority():
     case.tready([11], TREADY_HIGH)
     case.check_delivered(batch)
     case.check_counters()
-    case.note(4)
+    case.note(5)
 
     # every output sends maximum high-priority frames while the next one is written
     for port in range(m.PORTS):
@@ -1653,7 +1657,7 @@ def case_priority():
     case.wait_idle()
     case.check_delivered(batch)
     case.check_counters()
-    case.note(5)
+    case.note(6)
 
     # a committed high frame passes every low frame but the one chosen behind the stalled one
     case.table_write(0x036, entry(bit(3), 0, 64))
@@ -1709,6 +1713,58 @@ def same_timing(case):
         case.check_delivered(batch)
         case.op(OP_SAME_DELAYS, 0, batch[0].frame_id, len(batch))
     case.check_counters()
+
+
+# ----------------------------------------------------------------------------
+# Admission as the head frame's descriptor is freed
+# ----------------------------------------------------------------------------
+
+RELEASE_LINK = 0x3D0
+# 51 beats, so that each round writes whole buffer words and every round
+# meets the same beat alignment
+RELEASE_LENGTH = 204
+RELEASE_FRAGMENT = 4
+RELEASE_OFFSETS = range(18, 28)
+
+
+def release_after_send(case):
+    """A frame finds a descriptor only once the frame ahead has been sent.
+
+    Each input sends frame A to an output of its own and, with no idle
+    cycle, three one-beat fragments, which hold the rest of its descriptors
+    until A has been sent. Frame C follows after a gap that grows by one
+    cycle a round, so that C's first beat sweeps over the cycles in which
+    A's descriptor is freed, and C is either refused or sent. Every input
+    sends the same frames, each four cycles after the one before, so C must
+    meet the same outcome on every input in each round, and the first input
+    must see both. The sweep reaches a few cycles to either side of the
+    change, so a descriptor freed early shows in more than one round.
+    """
+    held_beats = beats(RELEASE_LENGTH) + (m.DESC_DEPTH - 1) * beats(RELEASE_FRAGMENT)
+    assert RELEASE_FRAGMENT < m.LINK_ID_END
+    assert held_beats % 2 == 0 and beats(m.MIN_FRAME) % 2 == 0
+
+    case.write(m.REG_WAIT_LIMIT, 0xFFFF)
+    for port in range(m.PORTS):
+        case.table_write(RELEASE_LINK + port, entry(bit((port + SAME_OUTPUT_STEP) % m.PORTS)))
+    case.clear_counters()
+    first = len(case.frames)
+    for offset in RELEASE_OFFSETS:
+        for port in range(m.PORTS):
+            start = SAME_STAGGER * port
+            case.frame(port, start, RELEASE_LENGTH, RELEASE_LINK + port)
+            start += beats(RELEASE_LENGTH)
+            for _ in range(m.DESC_DEPTH - 1):
+                case.frame(port, start, RELEASE_FRAGMENT, RELEASE_LINK + port)
+                start += beats(RELEASE_FRAGMENT)
+            case.frame(port, start + offset, m.MIN_FRAME, RELEASE_LINK + port, may_lose=True)
+        case.send()
+        case.wait_idle()
+    count = len(case.frames) - first
+    case.check_delivered(case.frames[first:])
+    case.op(OP_OUTCOMES, 0, first, count, 0xFFFF, 0)
+    case.op(OP_SAME_ADMISSION, 0, first, count)
+    case.clear_counters()
 
 
 # ----------------------------------------------------------------------------
