@@ -593,7 +593,8 @@ Run                     Checks
                         on every descriptor entry of the first partition
 ``+test=multicast``     Frames to several outputs, age order across outputs, an
                         older request without room holding back a younger one
-``+test=priority``      Equal timing on every lane, strict priority drain
+``+test=priority``      Equal timing on every lane, equal admission on every lane as
+                        the head frame's descriptor is freed, strict priority drain
 ``+test=full``          Admission drops, FIFO reservation, wait limit with mac_tx
                         stalled, a full buffer refusing frames that start around
                         the discard of the frame ahead
