@@ -710,7 +710,7 @@ reader, which needs a frame granted and read, ended without a trace after
 after 500 s. Where PDR ended without an answer, it was run once more on the
 model that ``prove.py`` writes, with ABC's signal correspondence
 (``&scorr``) ahead of it, which merged 42% of the registers of the policer's
-miter but few of the others. For draws 101 and 105 a check on the original
+miter but few of the others. For draws 106 and 105 a check on the original
 alone was run as well (``scrub_check.sv`` and ``carry_check.sv``). It
 asserts that the mutated term never matters, which makes the mutant equal
 wherever it holds, and needs one copy of the logic instead of two. These
@@ -718,8 +718,10 @@ checks have no control row of their own, because a fault in them shows only
 after the table sweep or once two frames are granted and read, deeper than a
 bounded search reached. The sign-off's own proof works on the whole level
 and does not finish there, so a proved mutant still counts as a survivor in
-its report. An undecided proof proves nothing, so draws 16, 101 and 105
-stand as survivors, with the reasons given.
+its report. An undecided proof proves nothing, so draws 16, 106 and 105
+stand as survivors, with the reasons given. The proofs of the scrub's wait
+ran on the policer before the scrub changes of design review R37 and R38,
+where the same mutation was draw 101, and were not repeated.
 
 ===========  ====  ===========================================  ==================================================
 Level        Draw  Mutation                                     Answer
@@ -737,7 +739,7 @@ switch_core  92    Long flag of entry 0 of port 8's queue set   Proved by ``long
                                                                 entry being received can be valid and not yet
                                                                 ended, and an ended entry raises its request
                                                                 without the long flag.
-switch_core  101   Scrub wait counted during the table sweep    Not proved. The first scrub after the sweep is
+switch_core  106   Scrub wait counted during the table sweep    Not proved. The first scrub after the sweep is
                                                                 issued as an urgent one, in the same cycle as
                                                                 before, so its bank is closed to lookups and
                                                                 register operations three cycles later. None of
@@ -765,9 +767,19 @@ port_group   105   Carry to the next frame without the          Not proved. The 
 
 The sign-off's bench and mutant checks on these runs pass at both levels.
 At ``port_group`` 30 of 30 mutants and 19 of 20 in control logic are caught,
-with draw 2 caught by the lookup run and draw 105 the one survivor. At
-``switch_core`` 29 of 30 and 18 of 20 are caught, with draws 16, 92 and 101
-surviving. The draws are those of the last whole sign-off.
+with draw 2 caught by the lookup run, draw 31 by the priority run and draw
+105 the one survivor (run PM2). At ``switch_core`` 29 of 30 and 18 of 20 are
+caught, with draws 16, 92 and 106 surviving (run TM2). The draws are those
+of the last whole sign-off (PR31 and TR38), in which draw 31 of
+``port_group`` still survived, since the priority run's equal-admission
+phase came after it.
+
+Draw 31 of ``port_group`` inverts the granted flag in the count of sent
+frames that wait to retire. A sent frame then retires as soon as the reader
+has passed it, a few cycles before its last beat crosses, and its
+descriptor is freed early. No rule of the interface fixes that cycle, so the
+priority run sends the same frames on every input and requires every input
+to meet the same admission outcome, frame by frame, as the first.
 
 The sequential equivalence runs of the tools document (section 4) remain
 undecided. Their control mutation, which ends every entry at once, changes
