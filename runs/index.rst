@@ -15,7 +15,7 @@ and TR14's a sign-off subset (parasitics, slack, electrical); TR22's is a
 sign-off subset with power and drop as well, and TR21 stands for trials of the
 tree stage alone, which gave only clock offsets. PR21 and TR24 are the release runs
 on the layouts of PR20 and TR23, and TR25 is a reroute of the top's trunk nets
-on a copy of TR23's database, judged by the clock-trunk report alone. PM1 and TM1 ran the bench, coverage and
+on a copy of TR23's database, judged by the clock-trunk report alone. PM1, TM1, PM2 and TM2 ran the bench, coverage and
 mutant checks alone. TR26 to TR28, PR22, PR23, PR25 and TR31 give the flow's own
 extraction after the ECO; PR24 is a whole sign-off whose figures were lost with
 the machine (only its verdict is known), TR29 the flow's figure of the same
@@ -89,4 +89,8 @@ PR30  b8c3034       port_group   sign-off subset  +2.4      0         +9.0      
 TR34  1df5420       switch_core  ECO (stopped)    --        --        --        0         3263   --           r13_rtl_mends.rst
 TR35  1df5420       switch_core  ECO (trial)      +12.2     0         +5.0      0         --     --           r13_rtl_mends.rst
 TR37  30ecbcb       switch_core  sign-off subset  +8.1      0         +11.1     0         --     --           r13_rtl_mends.rst
+PR31  e3d1056       port_group   sign-off         +2.4      0         +9.0      0         0      59,700       r13_rtl_mends.rst
+TR38  e3d1056       switch_core  sign-off         +8.1      0         +11.1     0         0      74,958       r13_rtl_mends.rst
+PM2   b8fa50c       port_group   mutants          --        --        --        --        --     --           r13_rtl_mends.rst
+TM2   b8fa50c       switch_core  mutants          --        --        --        --        --     --           r13_rtl_mends.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

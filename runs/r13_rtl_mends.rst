@@ -143,10 +143,132 @@ its inputs.
 4. Clean run
 ============
 
-The clean ``make signoff`` of PR31 and TR38 is recorded below.
+Commit e3d1056, which holds the views of PR30 and TR37, was cloned into an
+empty folder with build/ linked to an empty folder under /var/cache, and
+``make signoff SIGNOFF_FLAGS="--record -j 14"`` was run there, from 04:38 to
+07:16 UTC (2 h 38 min). Both GDS files equal byte for byte those of PR30 and
+TR37, and the views in views/ equalled the rebuilt ones. The figures in
+runs/signoff.csv are this run's. The run ended with make's error status
+from two own checks, clock balance and clock transition.
 
-5. Not run
+.. code-block:: text
+
+   SIGNOFF PASS port_group: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS switch_core: 30 passed; not applicable: frozen, antenna, faults, record
+
+   port_group   setup/func/SS   0.002394 ns (at least 0), pol_rsp_maxlen[1] to rsp_maxlen[1]$_DFF_P_/D
+   port_group   drop/VDD        0.20057 % (at most 0.6), 1.4 mV at clkbuf_leaf_64_clk (73.062, 125.01)
+   switch_core  setup/func/SS   0.008076 ns (at least 0), mac_tx_tready[11] to u_port_group2/mac_tx_tready[3]
+   switch_core  drop/VDD        0.86557 % (at most 1.4), 6.06 mV at u_port_group3 (552.096, 118.104)
+   switch_core  drop/VSS        1.0504 % (at most 1.4), 7.35 mV at u_port_group3 (552.096, 117.72)
+
+At SS with the long-life grade unless a corner is named, on sign-off's
+extraction. Figures that rest on the SRAMs are estimates.
+
+==========================================  ==================  ==================
+Figure                                      PR31 (port_group)   TR38 (switch_core)
+==========================================  ==================  ==================
+Setup slack, func, SS / TT / FF (ps)        +2.4 / +61.5 /      +8.1 / +210.8 /
+                                            +82.7               +294.1
+Hold slack, worst corner (ps)               +9.0 (SS)           +11.1 (FF)
+Worst MAC input, setup (ps)                 +19.9               --
+Mean clock arrival, core_clk, SS / TT /     251.3 / 188.8 /     418.9 / 308.0 /
+FF (ps)                                     159.4               253.5
+Power, workload at TT (mW, estimate)        84.2                376.5
+Static drop, VDD / VSS (estimate)           0.20% / 0.14%       0.87% / 1.05%
+Mutants caught, all / control               96.7% / 95.0%       96.7% / 90.0%
+Mutant survivors                            31, 105             16, 92, 106
+Coverage, lines / branches                  99.5% / 99.1%       99.3% / 98.4%
+Cells, synthesized / placed                 39,805 / 59,700     49,984 / 74,958
+Die (um)                                    149.472 x 225.180   632.448 x 316.170
+Wire length (m)                             0.408               0.914
+==========================================  ==================  ==================
+
+The partition's worst setup path is now a policing response input
+(+2.4 ps, +3.1 ps in PR27), and the top's the MAC ready into partition 2
+(+8.1 ps, +0.4 ps in TR32). The worst MAC input of the partition was taken
+from sign-off's SS session with the same files (``report_checks -from
+[get_ports mac_*]``).
+
+The project's own checks on these layouts:
+
+======================================  ==========================================================
+Check                                   Result
+======================================  ==========================================================
+Scan shift                              Pass: 2 of 2 chains (10,092 flops), 11 of 11 (48,455)
+Clock trunk (and bad input)             Pass at both levels: 100.0% on the trunk layers, 708
+                                        nets in the partition (41 with pins within access) and
+                                        81 at the top (2); the lowered copy gives 1 miss
+SLVT share (and bad input)              Pass: partition 5.9%, top 15.6% of the routed layout's
+                                        cells (3.8% and 9.3% synthesized); the all-SLVT copy
+                                        reads 100.0%
+Floorplan, final layouts                Pass at both levels; partition 53.0% on the synthesized
+                                        netlist (57.9% placed, 61.0% routed)
+Pin order (and its bad input)           Pass, 1,264 pins; the swapped copy is caught
+Hand-off read-back (and bad input)      Pass at SS, TT and FF, both levels; the moved tree path
+                                        is caught
+Views' port arcs (and bad inputs)       Pass: no miss on 1,103 partition and 1,392 top ports at
+                                        SS, TT or FF; the moved arcs are caught
+Four-state reset, both netlists         Pass, 0 misses
+Flat timing, every corner and mode      Pass: setup +12.6 ps at SS on paths that cross into the
+                                        partitions, hold +9.4 ps at FF
+Clock balance (and bad input)           Fail: spread 5.1 / 5.0 / 4.7 ps, mean -13.7 / +3.4 /
+                                        +14.6 ps off at SS / TT / FF; the weak buffer is caught
+Clock transition (and bad input)        Fail: worst clock net partition 60.6 / 56.6 / 55.1 ps,
+                                        top 72.9 / 61.2 / 57.0 ps at SS / TT / FF; the weak
+                                        buffer is caught
+======================================  ==========================================================
+
+.. code-block:: text
+
+   clock_transition: level=port_group corner=SS worst_pin=50.2 pin=clockgate$_140/CLK kind=clock_gate worst_net=60.6 net=clknet_0__11246_ at=clkbuf_2_1__f__11246_/A limit=60 result=FAIL
+   clock_transition: level=switch_core corner=SS worst_pin=46.3 pin=u_crossbar.g_output[2].select[0]$_DFF_P_/CLK kind=register worst_net=72.9 net=clknet_4_7__f_clk at=u_policer.u_bank2.u_macro_clock/A limit=60 result=FAIL
+   clock_balance: corner=SS pins=170.7,169.6,165.6,165.8 spread=5.1 mean=167.9 top_register_mean=418.9 partition_insertion=237.3 assumed=181.6 offset=-13.7 result=FAIL
+
+The partition's miss is on a net below a clock gate: a BUFx24 driving two
+BUFx8 over 46 um of M5 and M6, which the widened trunk holds to those
+layers. The top's is on a BUFx8 that drives twelve leaf buffers and the
+clock buffers of policer banks 1 and 2 over 36 um of M6 and M7. Whether the
+trunk rule caused either was not established, and no fix was tried. Both
+stand in signoff/pending. The clock-balance spread at SS now also misses,
+by 0.1 ps.
+
+5. Mutant draw 31 of the partition
+==================================
+
+PR31's mutant check left draw 31 of ``port_group`` as a new survivor: the
+granted flag inverted in the count of sent frames that wait to retire. A
+probe showed that a sent frame then retires as soon as the reader has passed
+it, a few cycles before its last beat crosses, so that a frame arriving in
+those cycles with every other descriptor held is admitted where it would be
+refused. The priority run's new second phase (9c9aae2) sends the same frames
+on every input and requires every input to meet the same admission outcome
+as the first, frame by frame. On a copy with the mutation it failed on
+inputs 3, 7, 11 and 15:
+
+.. code-block:: text
+
+   ERROR cycle 14085: same admission: frame 783 (input 3, number 24) sent where the first input's was refused
+   BENCH FAIL 8 errors
+
+The bench, coverage and mutant checks alone were then run on b8fa50c (runs
+PM2 and TM2, ``signoff run ... --only bench,coverage,mutants``):
+
+===========  ===============  ================  ===================  ===========
+Run          Mutants, all     Mutants, control  Survivors            Bench
+===========  ===============  ================  ===================  ===========
+PM2          100.0%           95.0%             105                  25.8 s
+TM2          96.7%            90.0%             16, 92, 106          26.1 s
+===========  ===============  ================  ===================  ===========
+
+Draw 106 of the top is the scrub-wait mutation that was draw 101 before the
+policer changed. The check relies on lanes behaving alike, so a fault
+shared by all 16 lanes would not show in it.
+
+6. Not run
 ==========
 
 * No release run (``--release``) was made on these layouts.
+* No whole sign-off ran on the bench of b8fa50c; PM2 and TM2 ran its bench,
+  coverage and mutant checks alone.
 * The wrap run was not repeated after dd5fc98.

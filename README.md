@@ -10,118 +10,132 @@ AXI4-Lite slave holds the configuration, the table and the drop counters. The
 design has two levels: the partition `port_group` (four ports, placed four
 times) and the top `switch_core`, with 52 SRAMs in all.
 
-![Top level after routing, run TR32](runs/pictures/switch_core_routed.png)
+![Top level after routing, run TR38](runs/pictures/switch_core_routed.png)
 
 ## Targets and results
 
 The figures below are from one `make signoff SIGNOFF_FLAGS="--record -j 14"`
-made from a clean checkout of commit 1dba0a5, with build/ linked to an empty
-folder: PR27 for the partition and TR32 for the top
-(runs/r12_clean_run.rst; its recorded figures are in runs/signoff.csv). Slack is sign-off's own, at SS with the long-life grade (1.06 aging
-derate on top of 5% OCV) unless a corner is named, on sign-off's extraction.
-The SRAMs have only a typical view and an abstract, so every figure that
-rests on their timing or power is an estimate.
+made from a clean checkout of commit e3d1056, with build/ linked to an empty
+folder: PR31 for the partition and TR38 for the top
+(runs/r13_rtl_mends.rst; its recorded figures are in runs/signoff.csv).
+Slack is sign-off's own, at SS with the long-life grade (1.06 aging derate
+on top of 5% OCV) unless a corner is named, on sign-off's extraction. The
+SRAMs have only a typical view and an abstract, so every figure that rests
+on their timing or power is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 15.0 beats per cycle | 15.728 | bench `+test=workload`, PR27 |
-| Policing verdict latency | at most 9 cycles | 8 | bench `+test=latency`, PR27 |
-| Partition sign-off, every check | SIGNOFF PASS | PASS (29 checks); release run PASS (30 checks, 16 of 16 figures equal) | PR27, PR28 |
-| Partition setup slack | no negative slack | +3.1 ps at SS (+62.9 TT, +84.1 FF); MAC inputs +12.3 ps | PR27 |
-| Partition hold slack | no negative slack | +9.1 ps worst (FF) | PR27 |
-| Partition static drop | at most 0.6% | 0.34% VDD, 0.18% VSS (estimate) | PR27 |
-| Partition power, workload at TT | none set | 84.2 mW (estimate) | PR27 |
-| Top sign-off, every check | SIGNOFF PASS | PASS (30 checks) | TR32 |
-| Top setup slack | no negative slack | +0.4 ps at SS (+200.4 TT, +284.8 FF) | TR32 |
-| Top hold slack | no negative slack | +11.6 ps worst (FF) | TR32 |
-| Top static drop, partitions' current included | at most 1.4% per rail | 0.87% VDD, 1.05% VSS (estimate) | TR32 |
-| Top power, workload at TT, partitions included | none set | 376.6 mW (estimate) | TR32 |
-| Top DRC (as drawn by the command), LVS, routing, electrical, clocks | sign-off | pass | TR32 |
-| Die area, top | at most 202,000 um2 | 199,961 um2 (632.448 x 316.170 um) | TR32 |
-| Die area, partition | at most 34,000 um2 | 33,658 um2 (149.472 x 225.180 um) | PR27 |
-| Top cells (plan 17,000) | 50,000 x 1.5 | 50,056 synthesized, 74,778 placed | TR32 |
-| Partition cells (plan 22,000, DESC_DEPTH 4) | 44,000 x 1.5 | 39,914 synthesized, 60,002 placed | PR27 |
-| Cells over all five instances (requirements' estimate about 105,000) | none set | 209,712 synthesized, 314,786 placed (runs/s1_first_synthesis.rst gives the difference) | PR27, TR32 |
-| Partition utilization, synthesized netlist (outline sized at 53%) | 53% | 53.0%; 57.9% placed and 61.0% routed, for information | own floorplan check, PR27 |
-| Mutants caught, top | 85% all, 70% control | 96.7%, 90.0% (survivors 16, 92, 101; 92 proved equal by the project's own miter) | TR32 |
-| Mutants caught, partition | 85% all, 70% control | 100.0%, 95.0% (survivor 105) | PR27 |
-| Coverage, top and partition (lines, branches) | 90% | 99.3%, 98.3%; 99.5%, 99.1% | TR32, PR27 |
-| Partition clock pins: spread, and mean against the views' latency | 5 ps each, at SS, TT and FF | spread 4.0, 3.9, 3.7 ps; FAIL on the mean: -11.6 ps at SS, +6.0 TT, +17.4 FF (pending) | own check `make clock-balance`, TR32 |
-| Clock transition, every clock pin and net | 60 ps at SS, TT and FF | PASS: partition 56.5 ps at SS (49.5 TT, 49.0 FF), top 54.6 ps at SS (50.4 TT, 49.2 FF), worst clock nets | own check `make clock-transition`, PR27 and TR32 |
-| Clock wire on trunk layers, pin access aside | all | PASS: no miss at either level | own check `make clock-trunk`, PR27 and TR32 |
-| Flat timing across the hierarchy, every corner and mode | no negative slack | PASS: setup +1.6 ps at SS (paths crossing into the partitions), hold +9.1 ps at FF | own check `make flat-timing`, PR27 and TR32 |
-| Scan shift through every chain | every chain | 2 of 2, 11 of 11 | own check `make scan-shift`, PR27 and TR32 |
-| Four-state reset run of both netlists, control outputs known | all | all, both levels | own check `make reset-x-gates`, 1dba0a5 |
-| Hand-off read-back of both levels, every corner | pass | pass | `make handoff-all`, PR27 and TR32 |
-| Views' port arcs against the timer | within 1% or 0.5 ps | PASS: top 1,392 ports, partition 1,103 ports, no miss at SS, TT or FF | own check `make check-view-ports`, PR27 and TR32 |
-| MAC pin order on the routed top | the view's order | 1,264 pins, no miss | own check `make check-pin-order`, TR32 |
+| Throughput, sustained workload | at least 15.0 beats per cycle | 15.728 | bench `+test=workload`, PR31 |
+| Policing verdict latency | at most 9 cycles | 8 | bench `+test=latency`, PR31 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS (29 checks) | PR31 |
+| Partition setup slack | no negative slack | +2.4 ps at SS (+61.5 TT, +82.7 FF); MAC inputs +19.9 ps | PR31 |
+| Partition hold slack | no negative slack | +9.0 ps worst (SS) | PR31 |
+| Partition static drop | at most 0.6% | 0.20% VDD, 0.14% VSS (estimate) | PR31 |
+| Partition power, workload at TT | none set | 84.2 mW (estimate) | PR31 |
+| Top sign-off, every check | SIGNOFF PASS | PASS (30 checks) | TR38 |
+| Top setup slack | no negative slack | +8.1 ps at SS (+210.8 TT, +294.1 FF) | TR38 |
+| Top hold slack | no negative slack | +11.1 ps worst (FF) | TR38 |
+| Top static drop, partitions' current included | at most 1.4% per rail | 0.87% VDD, 1.05% VSS (estimate) | TR38 |
+| Top power, workload at TT, partitions included | none set | 376.5 mW (estimate) | TR38 |
+| Top DRC (as drawn by the command), LVS, routing, electrical, clocks | sign-off | pass | TR38 |
+| Die area, top | at most 202,000 um2 | 199,961 um2 (632.448 x 316.170 um) | TR38 |
+| Die area, partition | at most 34,000 um2 | 33,658 um2 (149.472 x 225.180 um) | PR31 |
+| Top cells (plan 17,000) | 50,000 x 1.5 | 49,984 synthesized, 74,958 placed | TR38 |
+| Partition cells (plan 22,000, DESC_DEPTH 4) | 44,000 x 1.5 | 39,805 synthesized, 59,700 placed | PR31 |
+| Cells over all five instances (requirements' estimate about 105,000) | none set | 209,204 synthesized, 313,758 placed (runs/s1_first_synthesis.rst gives the difference) | PR31, TR38 |
+| SLVT share of cells, each level | at most 28% | partition 5.9%, top 15.6% of the routed layout's cells (taps, fillers and decaps left out) | own check `make slvt-share`, PR31 and TR38 |
+| Partition utilization, synthesized netlist (outline sized at 53%) | 53% | 53.0%; 57.9% placed and 61.0% routed, for information | own floorplan check, PR31 |
+| Mutants caught, top | 85% all, 70% control | 96.7%, 90.0% (survivors 16, 92, 106; 92 proved equal by the project's own miter) | TR38; TM2 the same |
+| Mutants caught, partition | 85% all, 70% control | 96.7%, 95.0% (survivors 31, 105); 100.0%, 95.0% (survivor 105) with the priority run's later phase | PR31; PM2 |
+| Coverage, top and partition (lines, branches) | 90% | 99.3%, 98.4%; 99.5%, 99.1% | TR38, PR31 |
+| Partition clock pins: spread, and mean against the views' latency | 5 ps each, at SS, TT and FF | FAIL: spread 5.1 ps at SS (5.0 TT, 4.7 FF); mean -13.7 ps at SS, +3.4 TT, +14.6 FF (pending) | own check `make clock-balance`, TR38 |
+| Clock transition, every clock pin and net | 60 ps at SS, TT and FF | FAIL: partition 60.6 ps at SS (56.6 TT, 55.1 FF), top 72.9 ps at SS (61.2 TT, 57.0 FF), worst clock nets (pending) | own check `make clock-transition`, PR31 and TR38 |
+| Clock wire on trunk layers from the root through clock gates to the last buffer level, pin access aside | all | PASS: 100.0% at both levels, 708 nets in the partition and 81 at the top | own check `make clock-trunk`, PR31 and TR38 |
+| Flat timing across the hierarchy, every corner and mode | no negative slack | PASS: setup +12.6 ps at SS (paths crossing into the partitions), hold +9.4 ps at FF | own check `make flat-timing`, PR31 and TR38 |
+| Scan shift through every chain | every chain | 2 of 2, 11 of 11 | own check `make scan-shift`, PR31 and TR38 |
+| Four-state reset run of both netlists, control outputs known | all | all, both levels | own check `make reset-x-gates`, e3d1056 |
+| Hand-off read-back of both levels, every corner | pass | pass | `make handoff-all`, PR31 and TR38 |
+| Views' port arcs against the timer | within 1% or 0.5 ps | PASS: top 1,392 ports, partition 1,103 ports, no miss at SS, TT or FF | own check `make check-view-ports`, PR31 and TR38 |
+| MAC pin order on the routed top | the view's order | 1,264 pins, no miss | own check `make check-pin-order`, TR38 |
 
 ## Status
 
 The design is not signed off. The sign-off command passes at both levels:
-one `make signoff` from a clean checkout of 1dba0a5 gave SIGNOFF PASS for
-the partition (PR27, 29 checks) and for the top (TR32, 30 checks), and every
-one of the project's own checks passed except clock balance, which stands
-in signoff/pending with its figure and cause. The partition's release run
-on the same layout passed (PR28, 30 checks); the top's was not made. Release
-1.0 (7a1fcfb) is unchanged.
+one `make signoff` from a clean checkout of e3d1056 gave SIGNOFF PASS for
+the partition (PR31, 29 checks) and for the top (TR38, 30 checks). Every
+one of the project's own checks passed except clock balance and clock
+transition, which stand in signoff/pending with their figures. No release
+run (`--release`) has been made on these layouts, and release 1.0 (7a1fcfb)
+is unchanged.
 
-Closed in the last runs (runs/r11_trunk_and_adders.rst):
+Closed in the last runs (runs/r13_rtl_mends.rst, design review R36 to R39):
 
-- Clock wire on the trunk layers (R33): the top's trunk cells stand a row
-  clear of the M6 supply straps, and both levels' trunk nets are held to
-  their trunk layers in both routers. The clock-trunk report has no miss at
-  either level (from 5 misses at the top, the longest 31.0 um, in TR23).
-- The partition's view arcs (R27): the 32 full adders behind
-  `mac_tx_tready` are rebuilt from gates, whose arcs the timing model keeps.
-  The views agree with the timer on every port of both levels at SS, TT
-  and FF (from 4.4 ps on `mac_tx_tready[1]` in PR20).
-- A slew miss at the port `mac_rx_tdata[54]` (R34), seen in a clean build of
-  6ca6fe0: the ECO now buffers an input port whose own wire misses the
-  limit, and stops if any slew miss is left.
-- Clock transition on the axil_clk delay cells (R35): LVT coarse delay
-  cells, 54.6 ps worst at SS against 60 ps (from 60.3 ps with RVT).
-- The MAC inputs of the partition keep +12.3 ps of setup in its own run,
-  above the 10 ps aim.
-- Earlier closures stand: the balanced partition clock branch (R26), the MAC
-  ready port buffer (R28), the delay-cell column (R29), the top's grid over
-  the partitions (R30), the branch repeaters (R31), the corrected power
-  limits, the race-free bench, and the floorplan check on the synthesized
-  netlist.
+- Admission without room after a discarded frame (R36): a dropped head
+  frame's descriptor is freed only once the buffer reader has skipped it,
+  so admission never sees an empty buffer that still holds frames. The full
+  run's phase 10 failed on the earlier RTL and passes.
+- The scrub and waiting lookups (R37): the scrub moves only a credit at
+  least 2^19 ticks old, to T - 2^19, so no verdict and no new credit of a
+  waiting lookup changes. The police run's phase 8 failed on the earlier
+  RTL and passes.
+- The scrub held back under a steady load (R38, found while mending R37):
+  the police run's last phase requires every stale credit to be moved
+  within a round of the table under a one-bank load, and passes.
+- Clock wire below clock gates (R39): the flow's trunk selection and the
+  clock-trunk report follow the clock through gates, both levels are routed
+  with the widened trunk, and the report has no miss; its bad input, a net
+  below a gate moved off the trunk layers, is caught.
+- The SLVT share is measured on both routed layouts against 28%, with a bad
+  input, and CI now runs the coverage check at both levels.
+- The ECO takes out hold buffers from the tree stage on paths short of its
+  setup margin where the endpoint keeps its hold margin, and the hold
+  repair puts back what is needed. The partition's setup went from -2.5 ps
+  (PR29) to +2.4 ps.
 
 Open, in signoff/pending where a project check fails:
 
-- `clock-balance` (R32): the spread among the partition clock pins is 4.0,
-  3.9 and 3.7 ps, but their mean against the views' latency is -11.6 ps at
-  SS, +6.0 ps at TT and +17.4 ps at FF, against 5 ps. The partitions'
-  registers are clocked through the branch's wire and the partition's tree,
-  which scale less from SS to FF than the top's cells, so the offsets at SS
-  and FF stay 29.0 ps apart and no choice of delay cells meets both. Three layouts of the delay were tried (TR20, TR21, TR22 in
+- `clock-transition`: the worst clock net is 72.9 ps at SS and 61.2 ps at
+  TT at the top (a BUFx8 driving twelve leaf buffers and the clock buffers
+  of two policer banks), and 60.6 ps at SS in the partition (a net below a
+  clock gate), against 60 ps. They were 54.6 and 56.5 ps in TR32 and PR27.
+  No fix has been tried yet.
+- `clock-balance` (R32): the partition clock pins' mean against the views'
+  latency is -13.7 ps at SS, +3.4 ps at TT and +14.6 ps at FF, and their
+  spread 5.1 ps at SS, against 5 ps. The branch wire and the partition's
+  tree scale less from SS to FF than the top's cells, so the offsets at SS
+  and FF stay 28.3 ps apart and no choice of delay cells meets both. Three
+  layouts of the delay were tried (TR20, TR21, TR22 in
   runs/r7_grid_and_branch.rst). Flat timing passes with this offset.
-- Margin, an aim and not a limit: the partition's top-facing inputs keep
-  +3.1 ps in its own run against 10 ps (tried: a repair margin, an RTL
-  late-select and sink clustering, runs/r5_closure.rst), and the top keeps
-  +0.4 ps at SS, on `u_port_group2/pol_req_valid[3]` into the policer; flat
-  timing reads +1.6 ps on the paths that cross into the partitions.
-- Mutant survivors: top 16 and 101, partition 105, each with its reason in
-  the specification's verification section; top draw 92 is proved equal to
-  the design by the project's own miter, which the command's proof does not
-  finish (runs/r10_mutant_runs.rst). Proofs of 16, 101 and 105 gave no
-  answer. The rates pass their limits.
-- No release run (`--release`) of the top has been made on these layouts.
+- Margin, an aim and not a limit: the partition keeps +2.4 ps on its
+  top-facing inputs in its own run against 10 ps (tried: a repair margin,
+  an RTL late-select and sink clustering, runs/r5_closure.rst, and the
+  ECO's hold-buffer rule); the top keeps +8.1 ps and flat timing +12.6 ps.
+- Mutant survivors: top 16, 92 and 106, partition 105, each with its reason
+  in the specification's verification section; draw 92 is proved equal to
+  the design by the project's own miter, and the proofs of 16, 105 and of
+  the scrub-wait mutation (draw 106, draw 101 on the earlier policer) gave
+  no answer. The rates pass their limits.
+- The top's timing-driven global placement spread the output arbiter in two
+  of five trials of these RTL changes (TR34, TR36), whenever its first
+  timing pass found negative slack. The signed-off layout does not show it,
+  but a small RTL change can.
 
-RTL freeze: the RTL is frozen at 58df573; nothing in the RTL has changed since.
-The die was 623.808 x 311.850 um at freeze and is 632.448 x 316.170 um,
-since the MAC buffer band (853d58b) raised the partitions by 4.32 um and the
-west and east margins grew by the same amount. Each partition is 149.472 x
-225.180 um.
+RTL freeze: the RTL was frozen at 58df573. The mends of R36 to R38 changed
+rtl/desc_queue.sv and rtl/policer.sv after freeze (dd5fc98, 8a2eb14,
+30ecbcb), and both levels were laid out again from the changed RTL in new
+runs rather than by an ECO on the frozen database, so no ECO script or
+patch belongs to them and none is kept. The die was 623.808 x 311.850 um
+at freeze and is 632.448 x 316.170 um, since the MAC buffer band (853d58b)
+raised the partitions by 4.32 um and the west and east margins grew by the
+same amount. Each partition is 149.472 x 225.180 um.
 
 ## Release 1.0
 
 Release 1.0 is commit 7a1fcfb, with the layouts of runs PR20 and TR23. It is
 not signed off, for three own checks that failed on its layouts: clock
 balance, clock trunk and the partition's view arcs (runs/r8_release_run.rst).
-The later layouts of PR27 and TR32 close the last two. The release runs were
+Later layouts close the last two (PR27 and TR32 onwards). Its RTL holds the
+faults of design review R36 to R38, which the RTL of e3d1056 mends. The release runs were
 made on a checkout of c20f7f2, whose design, scripts and views equal
 7a1fcfb's, with both levels' build folders from the clean `make signoff`.
 Both ended SIGNOFF PASS with every recorded figure equal to
@@ -140,8 +154,8 @@ handoff-all`: for each level the GDS, the LEF abstract, Liberty views at SS
 (with the long-life grade), TT and FF, the routed netlist, SPEF for each
 corner, the SDC for each mode and the MAC pin order, with doc/integration.rst
 as the integration notes. The LEF and Liberty views are kept in views/ and
-equal the rebuilt ones of 1dba0a5 (sign-off's rebuilt check, PR27 and
-TR32); release 1.0's views are those of 7a1fcfb. For release 1.0, `make
+equal the rebuilt ones of e3d1056 (sign-off's rebuilt check, PR31 and
+TR38); release 1.0's views are those of 7a1fcfb. For release 1.0, `make
 handoff-all` from a clean checkout of 8450882 built both sets in 17 minutes,
 with every check of their read-back passed, LEF and Liberty views equal to
 views/ as they stood then and both GDS files equal byte for byte to those of
@@ -154,17 +168,20 @@ The test command, which CI runs:
     make test
 
 It runs the reference model's tests, then three jobs side by side: the
-sign-off command's design, bench and mutant checks on the top, the same on
-the partition with the pin-order check, and the partition's flow through
+sign-off command's design, bench, coverage and mutant checks on the top, the
+same on the partition with the pin-order check, and the partition's flow through
 global placement with its equivalence proof and floorplan check, the
 four-state reset run and the early sign-off run (constraints and taps) of
-both levels.
+both levels. With coverage added, `.ci/run` took 705 s (under its 20-minute
+aim) from a clean clone of e3d1056's successor with an empty HOME, beside
+another build on the same machine.
 
 `make signoff` builds both levels to GDS and both hand-off sets, runs the
 whole sign-off of each level and then every own check (scan shift, clock
 trunk, floorplan, pin order, hand-off read-back and port arcs with their bad
 inputs, the four-state reset run of both netlists, flat timing, clock balance
-and clock transition with their bad inputs). `make signoff
+and clock transition with their bad inputs, the SLVT share of both routed
+layouts and the clock-trunk report's bad input). `make signoff
 SIGNOFF_FLAGS=--record` renews runs/signoff.csv. A release then runs `signoff
 run signoff/NAME.toml --release` for each level on the same build, one at a
 time, since the command does not take `--record` and `--release` together.
