@@ -229,8 +229,12 @@ The partition's miss is on a net below a clock gate: a BUFx24 driving two
 BUFx8 over 46 um of M5 and M6, which the widened trunk holds to those
 layers. The top's is on a BUFx8 that drives twelve leaf buffers and the
 clock buffers of policer banks 1 and 2 over 36 um of M6 and M7. Whether the
-trunk rule caused either was not established, and no fix was tried. Both
-stand in signoff/pending. The clock-balance spread at SS now also misses,
+trunk rule caused either was not established. The flow repairs slews of
+data nets only, so nothing in it holds a clock net to 60 ps. In a scratch
+session on TR37's database (equal to TR38's) the flow's own extraction read
+71.4 ps at ``u_policer.u_bank2.u_macro_clock/A``, and 53.7 ps with the
+driver ``clkbuf_4_7__f_clk`` replaced by a BUFx16f, without rerouting. No
+layout with such a change was made. Both misses stand in signoff/pending. The clock-balance spread at SS now also misses,
 by 0.1 ps.
 
 5. Mutant draw 31 of the partition

@@ -98,7 +98,10 @@ Open, in signoff/pending where a project check fails:
   TT at the top (a BUFx8 driving twelve leaf buffers and the clock buffers
   of two policer banks), and 60.6 ps at SS in the partition (a net below a
   clock gate), against 60 ps. They were 54.6 and 56.5 ps in TR32 and PR27.
-  No fix has been tried yet.
+  The flow repairs no clock net to this limit. On the same database the
+  flow's own view reads 71.4 ps at the top's net, and 53.7 ps with its
+  driver resized to BUFx16f, so the next step is a clock-transition round
+  in the ECO.
 - `clock-balance` (R32): the partition clock pins' mean against the views'
   latency is -13.7 ps at SS, +3.4 ps at TT and +14.6 ps at FF, and their
   spread 5.1 ps at SS, against 5 ps. The branch wire and the partition's
