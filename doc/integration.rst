@@ -13,17 +13,18 @@ the long-life grade applied. Its ports and registers are given in the
 interface document (Amsonia-SWC switching core: interface). The chip must
 provide the placement, clocks, resets, supplies and port timing given here.
 
-Measured figures come from the layouts of runs TR32 (top) and PR27
-(partition) at commit 1dba0a5, one ``make signoff`` from a clean checkout,
+Measured figures come from the layouts of runs TR38 (top) and PR31
+(partition) at commit e3d1056, one ``make signoff`` from a clean checkout,
 where they name those runs. The sign-off command passes on these layouts,
-but the block is not signed off, for the one project check of section 10
-that fails (clock balance). Release 1.0 (commit 7a1fcfb, runs TR23 and
-PR20) is an earlier layout, with its figures in its own record. Figures that name runs TR20,
-TR11 (commit 762c8f7) and PR14 (commit 76f305d) are of earlier layouts,
-whose outline, pins and scan chains the released layouts keep. The top's
-grid and clock branch changed after TR20 (sections 5.3 and 8.2).
-The SRAM macros have a typical view and an abstract only, so every figure that
-rests on their timing or power is marked as an estimate.
+but the block is not signed off, for the two project checks of section 10
+that fail (clock balance and clock transition). Release 1.0 (commit 7a1fcfb,
+runs TR23 and PR20) is an earlier layout, with its figures in its own
+record. Figures that name runs TR20, TR11 (commit 762c8f7) and PR14 (commit
+76f305d) are of earlier layouts, whose outline, pins and scan chains the
+released layouts keep. The top's grid and clock branch changed after TR20
+(sections 5.3 and 8.2). The SRAM macros have a typical view and an abstract
+only, so every figure that rests on their timing or power is marked as an
+estimate.
 
 1. Outline and placement
 ========================
@@ -224,22 +225,23 @@ at an ideal edge. The views' tables give the growth with the input
 transition, about 10 ps at SS for a 40 ps edge.
 
 ========  ======  =======================  ============================
-Clock     Corner  Sign-off mean (TR32)     Liberty tree paths (TR32)
+Clock     Corner  Sign-off mean (TR38)     Liberty tree paths (TR38)
 ========  ======  =======================  ============================
-core_clk  SS      404.9 ps                 341.4 to 390.7 ps
-core_clk  TT      296.8 ps                 266.3 to 307.9 ps
-core_clk  FF      243.9 ps                 216.7 to 268.4 ps
-axil_clk  SS      479.8 ps                 372.7 to 389.5 ps
-axil_clk  TT      354.4 ps                 266.1 to 277.9 ps
-axil_clk  FF      291.1 ps                 206.5 to 215.9 ps
+core_clk  SS      418.9 ps                 353.6 to 409.5 ps
+core_clk  TT      308.0 ps                 281.1 to 316.8 ps
+core_clk  FF      253.5 ps                 232.5 to 276.6 ps
+axil_clk  SS      492.5 ps                 374.1 to 393.2 ps
+axil_clk  TT      363.4 ps                 268.1 to 281.6 ps
+axil_clk  FF      298.4 ps                 209.0 to 219.6 ps
 ========  ======  =======================  ============================
 
 The layout builds the ``axil_clk`` latency up with six delay cells at its
-root (three LVT HB4 and three BUFx4 in a column about 8 um apart, each a
-row clear of the M6 straps, run TR32), so that its
-insertion delay matches the mean of ``core_clk`` and the offset at the ports
-reaches the registers unchanged. The clock transition at the registers is at
-most 37.0 ps at TT (sign-off, TR32).
+root (three LVT HB4 and three BUFx4 in a column about 8 um apart, each a row
+clear of the M6 straps, run TR38), so that its insertion delay matches the
+mean of ``core_clk`` and the offset at the ports reaches the registers
+unchanged. The clock transition at the registers is at most 36.6 ps at TT
+(sign-off, TR38), but one clock net of each level exceeds 60 ps (section
+10).
 
 5.3 Partition clock pins
 ------------------------
@@ -248,36 +250,36 @@ Each partition has its own clock pin at the middle of its north edge. The
 four pins are fed by a branch of their own: a buffer at the clock port, a
 root buffer midway along the row of pins, a repeater midway along each arm
 and a buffer midway between each pair, all BUFx24, with the same lengths of
-wire to every pin. Seven SLVT delay cells (BUFx4 and BUFx2) before the top's
+wire to every pin. Eight SLVT delay cells (BUFx4 and BUFx2) before the top's
 own tree root bring the top's registers to the partitions' mean at SS. The
 arrivals at the four pins, from the routed top and sign-off's parasitics
-with the grade's derates (``make clock-balance``, run TR32), are given in
+with the grade's derates (``make clock-balance``, run TR38), are given in
 the table below.
 
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 Corner  Pin 0    Pin 1    Pin 2    Pin 3    Spread  Mean   Assumed by    Offset
                                                            the views
 ======  =======  =======  =======  =======  ======  =====  ============  ========
-SS      169.9    168.7    167.2    165.9    4.0     167.9  179.5         -11.6
-TT      133.5    132.2    130.9    129.6    3.9     131.6  125.5         +6.0
-FF      116.7    115.5    114.3    113.0    3.7     114.9  97.5          +17.4
+SS      170.7    169.6    165.6    165.8    5.1     167.9  181.6         -13.7
+TT      134.4    133.3    129.4    129.7    5.0     131.7  128.3         +3.4
+FF      117.6    116.5    112.9    113.1    4.7     115.1  100.5         +14.6
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 
 All figures are in ps. The assumed latency is the mean arrival at the top's
-registers less the partition's own insertion at that corner (225.3 ps at
-SS, 171.3 ps at TT and 146.4 ps at FF). The spread meets its 5 ps aim at
-every corner, but the mean does not. The partitions' registers are clocked
-through the branch's wire and the partition's own tree, which scale less
-from SS to FF than the top's tree and delay cells, all of them cells, so a
-mean that matches at SS leaves the partitions' registers later than the
-top's at FF; no choice of delay cells closes that gap
-(runs/r7_grid_and_branch.rst). The layout aims at SS, where the MAC inputs
-into the partitions are timed against the top's mean, and its estimate at
-the tree stage runs off the routed arrival there (about 15 ps in run TR23).
-The partitions' registers therefore stand 11.6 ps before the top's at SS
-and 6.0 and 17.4 ps after them at TT and FF. Flat timing across the
-hierarchy passes at every corner and mode with this offset (setup +1.6 ps
-at SS, hold +9.1 ps at FF, run TR32).
+registers less the partition's own insertion at that corner (237.3 ps at SS,
+179.7 ps at TT and 153.0 ps at FF). The spread misses its 5 ps aim by 0.1 ps
+at SS and meets it at TT and FF, and the mean misses it at SS and FF. The
+partitions' registers are clocked through the branch's wire and the
+partition's own tree, which scale less from SS to FF than the top's tree and
+delay cells, all of them cells, so a mean that matches at SS leaves the
+partitions' registers later than the top's at FF; no choice of delay cells
+closes that gap (runs/r7_grid_and_branch.rst). The layout aims at SS, where
+the MAC inputs into the partitions are timed against the top's mean, and its
+estimate at the tree stage runs off the routed arrival there (about 15 ps in
+run TR23). The partitions' registers therefore stand 13.7 ps before the
+top's at SS and 3.4 and 14.6 ps after them at TT and FF. Flat timing across
+the hierarchy passes at every corner and mode with this offset (setup +12.6
+ps at SS, hold +9.4 ps at FF, run TR38).
 
 6. Resets
 =========
@@ -436,19 +438,19 @@ on top of it.
 ===========  =====  ===============  =============================  ===================
 Level        Share  At 0.63 V        Measured (estimate)            Run, analysis
 ===========  =====  ===============  =============================  ===================
-port_group   0.6%   3.8 mV per rail  0.34% (2.40 mV), worst rail    PR27, sign-off
-switch_core  1.4%   8.8 mV per rail  VDD 0.87% (6.06 mV), VSS       TR32, sign-off
-                                     1.05% (7.36 mV)
+port_group   0.6%   3.8 mV per rail  0.20% (1.40 mV), worst rail    PR31, sign-off
+switch_core  1.4%   8.8 mV per rail  VDD 0.87% (6.06 mV), VSS       TR38, sign-off
+                                     1.05% (7.35 mV)
 ===========  =====  ===============  =============================  ===================
 
 The partition's figure takes its 52 M6 pin shapes per rail as ideal
 supplies. The top's figure is sign-off's, at the feed points of section
 8.2, and counts the four partitions' current from the partition's own run
-(83.9 mW each) as well as the top's cells and table banks, 375.6 mW in all.
+(84.2 mW each) as well as the top's cells and table banks, 376.5 mW in all.
 Its worst point is the middle of partition 3, where sign-off draws that
-partition's current. The sum of the two levels' worst drops, 1.38% on the
-worse rail, stays inside the 2% budget. The layout's own analysis leaves
-the partitions' current out and serves only as a cross-check.
+partition's current. The sum of the two levels' worst drops, 1.25%, stays
+inside the 2% budget. The layout's own analysis leaves the partitions'
+current out and serves only as a cross-check.
 
 Sign-off's power and drop analyses take every macro as active, at the powers
 in the table below. These powers rest on the SRAMs' typical-only views, so
@@ -559,31 +561,37 @@ The state of the two sets is given in the table below.
 ===========  ======  ==============================================================
 Level        Run     Read-back
 ===========  ======  ==============================================================
-port_group   PR27    Every check at SS, TT and FF passed, manifest written
-switch_core  TR32    Every check at SS, TT and FF passed, manifest written
+port_group   PR31    Every check at SS, TT and FF passed, manifest written
+switch_core  TR38    Every check at SS, TT and FF passed, manifest written
 ===========  ======  ==============================================================
 
 10. Known limits
 ================
 
-The limits below are open on the layouts of runs PR27 and TR32 (commit
-1dba0a5). Each names the run that showed it.
+The limits below are open on the layouts of runs PR31 and TR38 (commit
+e3d1056). Each names the run that showed it.
 
 - The block is not signed off. The sign-off command passed at both levels
-  in the clean run PR27 and TR32, and every project check but one passed;
-  the partitions' registers stand off the latency that the views assume
-  (the item below). It stands in the block's pending list with its
-  figures. The partition's release run on its layout passed (PR28); the
-  top's has not been made.
-- The partitions' registers stand 11.6 ps before the top's at SS and 6.0
-  and 17.4 ps after them at TT and FF (section 5.3, TR32).
-- The margins at SS are thin: the top keeps +0.4 ps of setup, on a
-  policing request from partition 2 into the policer, and the paths that
-  cross into the partitions keep +1.6 ps in flat timing (TR32); the
-  partition keeps +3.1 ps on its top-facing inputs and +12.3 ps on its MAC
-  inputs in its own run (PR27).
+  in the clean run PR31 and TR38, and every project check but two passed.
+  Clock balance and clock transition fail (the two items below), and both
+  stand in the block's pending list with their figures. No release run
+  has been made on these layouts.
+- The partitions' registers stand 13.7 ps before the top's at SS and 3.4
+  and 14.6 ps after them at TT and FF, and the spread of the partition
+  clock pins is 5.1 ps at SS, against 5 ps for each (section 5.3, TR38).
+- The worst clock net of the top reaches 72.9 ps at SS and 61.2 ps at TT
+  (``clknet_4_7__f_clk``, a BUFx8 that drives twelve leaf buffers and the
+  SRAM clock buffers of two policer banks), and that of the partition
+  60.6 ps at SS (``clknet_0__11246_``, below a clock gate), against the
+  60 ps limit on clock nets (``make clock-transition``, TR38 and PR31).
+  The flow repairs no clock net to this limit.
+- The margins at SS are thin: the top keeps +8.1 ps of setup, on the MAC
+  ready ``mac_tx_tready[11]`` into partition 2, and the paths that cross
+  into the partitions keep +12.6 ps in flat timing (TR38); the partition
+  keeps +2.4 ps on its top-facing inputs and +19.9 ps on its MAC inputs in
+  its own run (PR31).
 - Sign-off's DRC draws a share of each die's windows (69 of 345 in the
-  partition, PR27, and 410 of 2,048 at the top, TR32); the other windows
+  partition, PR31, and 410 of 2,048 at the top, TR38); the other windows
   were not checked.
 - A chip session that sources the grade applies its cell derates again to the
   delay arcs of the block's Liberty views, which already carry the derates of
