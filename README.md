@@ -175,9 +175,9 @@ sign-off command's design, bench, coverage and mutant checks on the top, the
 same on the partition with the pin-order check, and the partition's flow through
 global placement with its equivalence proof and floorplan check, the
 four-state reset run and the early sign-off run (constraints and taps) of
-both levels. With coverage added, `.ci/run` took 705 s (under its 20-minute
-aim) from a clean clone of e3d1056's successor with an empty HOME, beside
-another build on the same machine.
+both levels. With coverage added, `.ci/run` took 636 s (under its 20-minute
+aim) from a clean clone of 80803fd with an empty HOME and the system Python
+first on the path.
 
 `make signoff` builds both levels to GDS and both hand-off sets, runs the
 whole sign-off of each level and then every own check (scan shift, clock
