@@ -20,8 +20,8 @@ but the block is not signed off, for the two project checks of section 10
 that fail (clock balance and clock transition). Release 1.0 (commit 7a1fcfb,
 runs TR23 and PR20) is an earlier layout, with its figures in its own
 record. Figures that name runs TR20, TR11 (commit 762c8f7) and PR14 (commit
-76f305d) are of earlier layouts, whose outline, pins and scan chains the
-released layouts keep. The top's grid and clock branch changed after TR20
+76f305d) are of earlier layouts, whose outline, pins and scan chain order the
+current layouts keep. The top's grid and clock branch changed after TR20
 (sections 5.3 and 8.2). The SRAM macros have a typical view and an abstract
 only, so every figure that rests on their timing or power is marked as an
 estimate.
@@ -351,7 +351,7 @@ shift  1         10 ns on both ports           Held inactive inside  Pass the cl
 Capture cycles run with ``scan_en`` at 0 and are covered by the timing of mode
 ``func``. The 11 chains are stitched per level and per clock domain, so no
 chain needs a lockup latch. They are assigned as in the table below, with
-their lengths as stitched in the layouts of runs PR14 and TR11.
+their lengths as stitched in the layouts of runs PR31 and TR38.
 
 =======  =================  =================  ==========  ================
 Chain    Ports              Level              Clock       Flops per chain
@@ -360,15 +360,15 @@ Chain    Ports              Level              Clock       Flops per chain
 2, 3     scan_in/out [2:3]  ``u_port_group1``  core_clk    5,046
 4, 5     scan_in/out [4:5]  ``u_port_group2``  core_clk    5,046
 6, 7     scan_in/out [6:7]  ``u_port_group3``  core_clk    5,046
-8        scan_in/out [8]    ``switch_core``    core_clk    3,963
-9        scan_in/out [9]    ``switch_core``    core_clk    3,964
+8        scan_in/out [8]    ``switch_core``    core_clk    3,966
+9        scan_in/out [9]    ``switch_core``    core_clk    3,966
 10       scan_in/out [10]   ``switch_core``    axil_clk    155
 =======  =================  =================  ==========  ================
 
-The block holds 48,450 scan flops in all. The longest chains set a load or
+The block holds 48,455 scan flops in all. The longest chains set a load or
 unload of 5,046 shift cycles, 50.5 us at the 100 MHz scan clock. Chain 10
 shifts on ``axil_clk``, so both clock ports must take the scan clock during
-shift. A shift through all 11 chains of the stitched netlist of run TR11's
+shift. A shift through all 11 chains of the stitched netlist of run TR38's
 layout passed in simulation (5,101 shift cycles).
 
 8. Power
