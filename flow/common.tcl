@@ -1525,13 +1525,229 @@ proc reroute_changed {before} {
   return $touched
 }
 
+# ----------------------------------------------------------------------------
+# Clock transition on the routed layout
+# ----------------------------------------------------------------------------
+# No stage before the ECO holds a clock net to the grade's 60 ps: the tree
+# builder and repair_design size clock buffers from placement estimates, and
+# the trunk rule then keeps long nets on the trunk layers. So the ECO judges
+# every clock net on the extracted layout.
+#
+# The flow's extraction reads the wire's share of a long clock net's slew
+# lower than sign-off's. On PR31's clock nets the wire's share at the far
+# pin (the root of the difference of the squares of the pin's and the
+# driver's slews) read up to 1.46 times larger at sign-off, on the long
+# nets below clock gates that climb to the trunk layers, while the
+# drivers' own slews agreed within 3 ps. A load pin is therefore judged by
+# its driver's slew and its wire share scaled by clock_wire_factor.
+proc clock_pin_estimate {driver_slew pin_slew} {
+  set wire [expr {sqrt(max(0.0, $pin_slew * $pin_slew - $driver_slew * $driver_slew))}]
+  set wire [expr {$wire * $::clock_wire_factor}]
+  return [expr {sqrt($driver_slew * $driver_slew + $wire * $wire)}]
+}
+
+proc sta_slew {object} {
+  set slew [get_property $object slew_max]
+  if {![string is double -strict $slew]} {
+    error "no slew at [get_full_name $object]"
+  }
+  return $slew
+}
+
+# A clock net's worst estimate, its driving instance ("" for a port) and
+# the names of its load pins whose estimate exceeds the target
+proc clock_net_state {net target} {
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    error "clock net [$net getName] is unknown to the timer"
+  }
+  set driver ""
+  set driver_slew 0.0
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $sta_net] {
+    if {[get_property $pin direction] eq "output"} {
+      regexp {^(.+)/[^/]+$} [get_full_name $pin] -> inst_name
+      set driver [[ord::get_db_block] findInst $inst_name]
+      set driver_slew [sta_slew $pin]
+    } else {
+      lappend loads $pin
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $sta_net] {
+    if {[get_property $port direction] eq "input"} {
+      set driver_slew [sta_slew $port]
+    }
+  }
+  set worst $driver_slew
+  set far {}
+  foreach pin $loads {
+    set estimate [clock_pin_estimate $driver_slew [sta_slew $pin]]
+    set worst [expr {max($worst, $estimate)}]
+    if {$estimate > $target} {
+      lappend far [get_full_name $pin]
+    }
+  }
+  return [list $worst $driver $far]
+}
+
+# The clock nets whose estimate exceeds the target, worst first, each as
+# {estimate net_name}
+proc clock_slew_misses {target} {
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst [lindex [clock_net_state $net $target] 0]
+    if {$worst > $target} {
+      lappend misses [list $worst [$net getName]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $misses]
+}
+
+# The clock nets that the repair would still change: above the target with
+# a driver that can be made stronger, or above the limit
+proc clock_repairs_due {target limit} {
+  set block [ord::get_db_block]
+  set due 0
+  foreach miss [clock_slew_misses $target] {
+    lassign $miss estimate net_name
+    lassign [clock_net_state [$block findNet $net_name] $target] estimate driver
+    if {$driver eq ""} {
+      continue
+    }
+    set into_partition 0
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $::partition_masters} {
+        set into_partition 1
+      }
+    }
+    if {$into_partition} {
+      continue
+    }
+    if {$estimate > $limit || [stronger_clock_driver [[$driver getMaster] getName]] ne ""} {
+      incr due
+    }
+  }
+  return $due
+}
+
+# The next stronger clock driver of the same kind and flavor, or "" at the
+# strongest: tree buffers climb the tree's own list, clock gates their
+# drive strengths.
+proc stronger_clock_driver {master_name} {
+  if {[regexp {^ICGx(\d+)_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
+    if {$drive >= 5} {
+      return ""
+    }
+    return ICGx[expr {$drive + 1}]_ASAP7_75t_$flavor
+  }
+  if {![regexp {^BUFx(\d+)f?_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
+    return ""
+  }
+  foreach candidate $::clock_buffers {
+    regexp {^BUFx(\d+)f?_ASAP7_75t_} $candidate -> candidate_drive
+    if {$candidate_drive > $drive} {
+      regsub {_ASAP7_75t_\w+$} $candidate _ASAP7_75t_$flavor stronger
+      return $stronger
+    }
+  }
+  return ""
+}
+
+# Mends the clock nets above the target: a driver is made stronger step by
+# step while the net's estimate, on its extracted wire, stays above the
+# target. A net whose strongest driver still leaves it above the grade's
+# limit gets a repeater halfway to its far pins, whose wire the next
+# extraction judges; below the limit the estimate's margin is left to
+# stand, since a repeater adds its delay to every register below it.
+# Clock nets into a partition feed the balanced partition branch and are
+# reported, not changed. Returns the number of changes.
+set ::clock_repeaters 0
+proc repair_clock_slews {target limit} {
+  set block [ord::get_db_block]
+  set changes 0
+  foreach miss [clock_slew_misses $target] {
+    lassign $miss estimate net_name
+    set net [$block findNet $net_name]
+    lassign [clock_net_state $net $target] estimate driver far
+    set into_partition 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] in $::partition_masters} {
+        set into_partition 1
+      }
+    }
+    if {$driver eq "" || $into_partition} {
+      puts [format "eco: clock net %s at %.1f ps is left to the branch's own sizing" $net_name $estimate]
+      continue
+    }
+    set inst $driver
+    set from [[$inst getMaster] getName]
+    while {$estimate > $target} {
+      set stronger [stronger_clock_driver [[$inst getMaster] getName]]
+      if {$stronger eq ""} {
+        break
+      }
+      replace_cell [get_cells [$inst getName]] [get_lib_cells */$stronger]
+      incr changes
+      lassign [clock_net_state $net $target] estimate driver far
+    }
+    set to [[$inst getMaster] getName]
+    puts [format "eco: clock net %s driver %s %s -> %s, estimate %.1f ps" \
+            $net_name [$inst getName] $from $to $estimate]
+    if {$estimate <= $limit} {
+      continue
+    }
+    set far [lindex [clock_net_state $net $limit] 2]
+    # A few far pins lie in different directions from the driver, each
+    # gets its own repeater; many, such as a leaf cluster, share one.
+    lassign [inst_centre $inst] x1 y1
+    if {[llength $far] <= 4} {
+      set groups [lmap pin_name $far {list $pin_name}]
+    } else {
+      set groups [list $far]
+    }
+    foreach group $groups {
+      set x2 0.0
+      set y2 0.0
+      foreach pin_name $group {
+        regexp {^(.+)/[^/]+$} $pin_name -> load_name
+        lassign [inst_centre [$block findInst $load_name]] x y
+        set x2 [expr {$x2 + double($x) / [llength $group]}]
+        set y2 [expr {$y2 + double($y) / [llength $group]}]
+      }
+      incr ::clock_repeaters
+      set repeater [insert_buffer -net [get_nets $net_name] -load_pins [get_pins $group] \
+        -buffer_cell [get_lib_cells */[lindex $::clock_buffers end-1]] \
+        -location [list [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]] \
+        -buffer_name eco_clock_repeater_$::clock_repeaters \
+        -net_name eco_clock_net_$::clock_repeaters]
+      set repeater_inst [$block findInst [get_full_name $repeater]]
+      if {$repeater_inst eq "NULL"} {
+        error "eco: the repeater on $net_name is not in the layout"
+      }
+      foreach iterm [$repeater_inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+      puts "eco: clock net $net_name: repeater [$repeater_inst getName] for [llength $group] far pins"
+      incr changes
+    }
+  }
+  return $changes
+}
+
 # Repairs setup and hold on the extracted routed layout, then routes again
 # only the nets whose pins changed or whose cells moved. Returns the number
 # of nets routed again.
-proc eco_timing_round {setup_margin hold_margin {slew_pins {}}} {
+proc eco_timing_round {setup_margin hold_margin slew_pins clock_target clock_limit} {
   set before [net_snapshot]
   remove_fillers
   global_route -start_incremental
+  set clock_changes [repair_clock_slews $clock_target $clock_limit]
+  puts "eco: $clock_changes clock drivers strengthened or repeated"
   drop_spare_hold_buffers $setup_margin $hold_margin
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   unset_dont_use $::hold_cells
@@ -1541,6 +1757,7 @@ proc eco_timing_round {setup_margin hold_margin {slew_pins {}}} {
   puts "eco: $strengthened drivers strengthened for slew"
   join_band_group
   detailed_placement
+  run_hook TRUNK_ROUTING_HOOK required
   return [reroute_changed $before]
 }
 

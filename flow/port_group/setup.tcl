@@ -84,6 +84,14 @@ set hold_margin         8
 set eco_setup_margin    3
 # Slew in ps below which the ECO leaves a data net's driver, and its rounds
 set eco_slew_target     115
+# Clock transition in ps at the slow corner above which the ECO makes a
+# clock net's driver stronger, 5 ps below the grade's 60 ps; the limit above
+# which a net at its strongest driver gets a repeater; and the factor on a
+# clock wire's share of the slew by which sign-off's extraction may exceed
+# the flow's (repair_clock_slews in flow/common.tcl)
+set clock_slew_target   55
+set clock_slew_limit    60
+set clock_wire_factor   1.3
 set eco_rounds          3
 # Percent of the 120 ps limit kept free, since sign-off extraction reads
 # a few nets slower than the router's estimate
