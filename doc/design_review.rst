@@ -551,3 +551,19 @@ layouts are recorded in runs/r13_rtl_mends.rst.
        pin-access reach of each other (a gate and the buffer against it)
        has no trunk wire to judge and is counted apart.
      - ``make clock-trunk`` on both levels, and ``make clock-trunk-bad``.
+   * - R40
+     - No stage of the flow held a clock net to the grade's 60 ps clock
+       transition: the tree builder and the repairs sized clock buffers
+       from placement estimates, and the ECO repaired data nets only. With
+       the trunk widened through clock gates (R39), a net below a gate in
+       the partition and a tree net at the top exceeded the limit. The
+       flow's extraction also reads the wire's share of a long trunk net's
+       slew up to 1.46 times lower than sign-off's extraction.
+     - Medium
+     - The ECO judges every clock net on the extracted layout, with the
+       wire's share scaled by 1.3, ahead of its timing repair: a driver
+       above 55 ps is made stronger, and a net still above 60 ps at its
+       strongest driver gets a repeater halfway to each far pin, held to
+       the trunk layers.
+     - ``make clock-transition`` on both levels, with its bad input, and
+       ``make clock-trunk`` for the repeaters' nets.
