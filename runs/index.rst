@@ -24,7 +24,10 @@ commit is the one it ran on top of, and its change is given in the record;
 TR19's DRC column gives the router's violations when it was stopped, as does
 TR34's. PR29, PR30 and TR37 are sign-off subsets, TR33 and TR35 the flow's
 own extraction after the ECO, and TR35 ran with the policer of dd5fc98 on top
-of 1df5420.
+of 1df5420. PR32 and TR40 are sign-off subsets and TR39 the flow's own
+extraction after a trial ECO on TR38's database. TR41 was cut off by the
+session's end in its routing check, after 28 passed checks; its slack
+figures are TR40's, on the same layout.
 
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
 Run   Commit        Level        Stage reached    WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Record
@@ -93,4 +96,9 @@ PR31  e3d1056       port_group   sign-off         +2.4      0         +9.0      
 TR38  e3d1056       switch_core  sign-off         +8.1      0         +11.1     0         0      74,958       r13_rtl_mends.rst
 PM2   b8fa50c       port_group   mutants          --        --        --        --        --     --           r13_rtl_mends.rst
 TM2   b8fa50c       switch_core  mutants          --        --        --        --        --     --           r13_rtl_mends.rst
+PR32  2799b55       port_group   sign-off subset  +2.4      0         +9.1      0         --     --           r14_clock_transition.rst
+TR39  2799b55       switch_core  ECO (trial)      +15.4     0         +11.4     0         --     --           r14_clock_transition.rst
+TR40  2799b55       switch_core  sign-off subset  +1.1      0         +11.2     0         --     --           r14_clock_transition.rst
+PR33  8b52432       port_group   sign-off         +2.4      0         +9.1      0         0      61,005       r14_clock_transition.rst
+TR41  8b52432       switch_core  sign-off (cut)   +1.1      0         +11.2     0         0      74,977       r14_clock_transition.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

@@ -10,14 +10,18 @@ AXI4-Lite slave holds the configuration, the table and the drop counters. The
 design has two levels: the partition `port_group` (four ports, placed four
 times) and the top `switch_core`, with 52 SRAMs in all.
 
-![Top level after routing, run TR38](runs/pictures/switch_core_routed.png)
+![Top level after routing, run TR41](runs/pictures/switch_core_routed.png)
 
 ## Targets and results
 
-The figures below are from one `make signoff SIGNOFF_FLAGS="--record -j 14"`
-made from a clean checkout of commit e3d1056, with build/ linked to an empty
-folder: PR31 for the partition and TR38 for the top
-(runs/r13_rtl_mends.rst; its recorded figures are in runs/signoff.csv).
+The partition's figures are from one `make signoff SIGNOFF_FLAGS="--record
+-j 14"` made from a clean checkout of commit 8b52432, with build/ linked to
+an empty folder (PR33, runs/r14_clock_transition.rst). That run's top,
+TR41, had passed 28 checks when the session ended, in the routing check;
+the top's slack and clock figures are from the sign-off subset TR40 on the
+same layout (its GDS equals TR41's byte for byte), and the rest are TR38's
+(clean run of e3d1056, runs/r13_rtl_mends.rst) where the row says so.
+runs/signoff.csv still holds the figures of PR31 and TR38.
 Slack is sign-off's own, at SS with the long-life grade (1.06 aging derate
 on top of 5% OCV) unless a corner is named, on sign-off's extraction. The
 SRAMs have only a typical view and an abstract, so every figure that rests
@@ -25,31 +29,31 @@ on their timing or power is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 15.0 beats per cycle | 15.728 | bench `+test=workload`, PR31 |
-| Policing verdict latency | at most 9 cycles | 8 | bench `+test=latency`, PR31 |
-| Partition sign-off, every check | SIGNOFF PASS | PASS (29 checks) | PR31 |
-| Partition setup slack | no negative slack | +2.4 ps at SS (+61.5 TT, +82.7 FF); MAC inputs +19.9 ps | PR31 |
-| Partition hold slack | no negative slack | +9.0 ps worst (SS) | PR31 |
-| Partition static drop | at most 0.6% | 0.20% VDD, 0.14% VSS (estimate) | PR31 |
-| Partition power, workload at TT | none set | 84.2 mW (estimate) | PR31 |
-| Top sign-off, every check | SIGNOFF PASS | PASS (30 checks) | TR38 |
-| Top setup slack | no negative slack | +8.1 ps at SS (+210.8 TT, +294.1 FF) | TR38 |
-| Top hold slack | no negative slack | +11.1 ps worst (FF) | TR38 |
-| Top static drop, partitions' current included | at most 1.4% per rail | 0.87% VDD, 1.05% VSS (estimate) | TR38 |
-| Top power, workload at TT, partitions included | none set | 376.5 mW (estimate) | TR38 |
-| Top DRC (as drawn by the command), LVS, routing, electrical, clocks | sign-off | pass | TR38 |
-| Die area, top | at most 202,000 um2 | 199,961 um2 (632.448 x 316.170 um) | TR38 |
-| Die area, partition | at most 34,000 um2 | 33,658 um2 (149.472 x 225.180 um) | PR31 |
-| Top cells (plan 17,000) | 50,000 x 1.5 | 49,984 synthesized, 74,958 placed | TR38 |
-| Partition cells (plan 22,000, DESC_DEPTH 4) | 44,000 x 1.5 | 39,805 synthesized, 59,700 placed | PR31 |
+| Throughput, sustained workload | at least 15.0 beats per cycle | 15.728 | bench `+test=workload`, PR33 |
+| Policing verdict latency | at most 9 cycles | 8 | bench `+test=latency`, PR33 |
+| Partition sign-off, every check | SIGNOFF PASS | PASS (28 checks; the lock check had no locked copy beside the clone, and `signoff lock` passes in the working checkout) | PR33 |
+| Partition setup slack | no negative slack | +2.4 ps at SS (+62.2 TT, +81.7 FF) | PR33 |
+| Partition hold slack | no negative slack | +9.1 ps worst (SS) | PR33 |
+| Partition static drop | at most 0.6% | 0.20% VDD, 0.14% VSS (estimate) | PR33 |
+| Partition power, workload at TT | none set | 84.2 mW (estimate) | PR33 |
+| Top sign-off, every check | SIGNOFF PASS | not reached: 28 checks passed, none failed, when the session ended in the routing check (levels, goals and record not run) | TR41 |
+| Top setup slack | no negative slack | +1.1 ps at SS (+218.0 TT, +300.7 FF), MAC ready into partition 2 | TR40, TR41 slack check passed |
+| Top hold slack | no negative slack | +11.2 ps worst (FF) | TR40 |
+| Top static drop, partitions' current included | at most 1.4% per rail | pass (estimate; figure not read before the session ended) | TR41 |
+| Top power, workload at TT, partitions included | none set | 376.5 mW (estimate), on the earlier layout | TR38 |
+| Top DRC (as drawn by the command), LVS, electrical, clocks | sign-off | pass; the routing check did not finish | TR41 |
+| Die area, top | at most 202,000 um2 | 199,961 um2 (632.448 x 316.170 um) | TR41 |
+| Die area, partition | at most 34,000 um2 | 33,658 um2 (149.472 x 225.180 um) | PR33 |
+| Top cells (plan 17,000) | 50,000 x 1.5 | 49,984 synthesized, 74,977 in the routed layout | TR41 |
+| Partition cells (plan 22,000, DESC_DEPTH 4) | 44,000 x 1.5 | 39,805 synthesized, 61,005 in the routed layout | PR33 |
 | Cells over all five instances (requirements' estimate about 105,000) | none set | 209,204 synthesized, 313,758 placed (runs/s1_first_synthesis.rst gives the difference) | PR31, TR38 |
-| SLVT share of cells, each level | at most 28% | partition 5.9%, top 15.6% of the routed layout's cells (taps, fillers and decaps left out) | own check `make slvt-share`, PR31 and TR38 |
+| SLVT share of cells, each level | at most 28% | partition 5.8%, top 15.1% of the routed layout's cells (taps, fillers and decaps left out) | own check `make slvt-share`, PR33 and TR41 |
 | Partition utilization, synthesized netlist (outline sized at 53%) | 53% | 53.0%; 57.9% placed and 61.0% routed, for information | own floorplan check, PR31 |
-| Mutants caught, top | 85% all, 70% control | 96.7%, 90.0% (survivors 16, 92, 106; 92 proved equal by the project's own miter) | TR38; TM2 the same |
-| Mutants caught, partition | 85% all, 70% control | 96.7%, 95.0% (survivors 31, 105); 100.0%, 95.0% (survivor 105) with the priority run's later phase | PR31; PM2 |
-| Coverage, top and partition (lines, branches) | 90% | 99.3%, 98.4%; 99.5%, 99.1% | TR38, PR31 |
-| Partition clock pins: spread, and mean against the views' latency | 5 ps each, at SS, TT and FF | FAIL: spread 5.1 ps at SS (5.0 TT, 4.7 FF); mean -13.7 ps at SS, +3.4 TT, +14.6 FF (pending) | own check `make clock-balance`, TR38 |
-| Clock transition, every clock pin and net | 60 ps at SS, TT and FF | FAIL: partition 60.6 ps at SS (56.6 TT, 55.1 FF), top 72.9 ps at SS (61.2 TT, 57.0 FF), worst clock nets (pending) | own check `make clock-transition`, PR31 and TR38 |
+| Mutants caught, top | 85% all, 70% control | pass, survivors 16, 92, 106 (92 proved equal by the project's own miter); 96.7%, 90.0% in TR38 and TM2 | TR41 |
+| Mutants caught, partition | 85% all, 70% control | 100.0%, 95.0% (survivor 105) | PR33 |
+| Coverage, top and partition (lines, branches) | 90% | top pass (99.3%, 98.4% in TR38); partition 99.5%, 99.1% | TR41, PR33 |
+| Partition clock pins: spread, and mean against the views' latency | 5 ps each, at SS, TT and FF | FAIL on the earlier layout: spread 5.1 ps at SS (5.0 TT, 4.7 FF); mean -13.7 ps at SS, +3.4 TT, +14.6 FF (pending); not run on TR41 | own check `make clock-balance`, TR38 |
+| Clock transition, every clock pin and net | 60 ps at SS, TT and FF | PASS: worst clock net partition 51.9 ps at SS (46.6 TT, 45.5 FF), top 52.8 ps at SS (48.4 TT, 48.5 FF) | own check `make clock-transition` on sign-off's extraction of the layouts of PR32 and TR40, which equal PR33's and TR41's |
 | Clock wire on trunk layers from the root through clock gates to the last buffer level, pin access aside | all | PASS: 100.0% at both levels, 708 nets in the partition and 81 at the top | own check `make clock-trunk`, PR31 and TR38 |
 | Flat timing across the hierarchy, every corner and mode | no negative slack | PASS: setup +12.6 ps at SS (paths crossing into the partitions), hold +9.4 ps at FF | own check `make flat-timing`, PR31 and TR38 |
 | Scan shift through every chain | every chain | 2 of 2, 11 of 11 | own check `make scan-shift`, PR31 and TR38 |
@@ -58,76 +62,57 @@ on their timing or power is an estimate.
 | Views' port arcs against the timer | within 1% or 0.5 ps | PASS: top 1,392 ports, partition 1,103 ports, no miss at SS, TT or FF | own check `make check-view-ports`, PR31 and TR38 |
 | MAC pin order on the routed top | the view's order | 1,264 pins, no miss | own check `make check-pin-order`, TR38 |
 
+The own checks in the rows above that name PR31, TR38 or e3d1056 ran on the earlier layouts and were not run on PR33 and TR41 before the session ended; `make signoff` runs them after both sign-off runs.
+
 ## Status
 
-The design is not signed off. The sign-off command passes at both levels:
-one `make signoff` from a clean checkout of e3d1056 gave SIGNOFF PASS for
-the partition (PR31, 29 checks) and for the top (TR38, 30 checks). Every
-one of the project's own checks passed except clock balance and clock
-transition, which stand in signoff/pending with their figures. No release
-run (`--release`) has been made on these layouts, and release 1.0 (7a1fcfb)
-is unchanged.
+The design is not signed off. One `make signoff` from a clean checkout of
+8b52432 gave SIGNOFF PASS for the partition (PR33, 28 checks). Its top run
+(TR41) had passed 28 checks with none failed when the session ended in the
+routing check, so the top's verdict and every own check of that run are not
+reached. On the same layouts (PR32 and TR40, subsets of sign-off with its
+extraction) the clock transition passes at both levels: 51.9 ps at SS in the
+partition and 52.8 ps at the top, against 60 ps. The top's setup margin is
++1.1 ps at SS.
 
-Closed in the last runs (runs/r13_rtl_mends.rst, design review R36 to R39):
+Open:
 
-- Admission without room after a discarded frame (R36): a dropped head
-  frame's descriptor is freed only once the buffer reader has skipped it,
-  so admission never sees an empty buffer that still holds frames. The full
-  run's phase 10 failed on the earlier RTL and passes.
-- The scrub and waiting lookups (R37): the scrub moves only a credit at
-  least 2^19 ticks old, to T - 2^19, so no verdict and no new credit of a
-  waiting lookup changes. The police run's phase 8 failed on the earlier
-  RTL and passes.
-- The scrub held back under a steady load (R38, found while mending R37):
-  the police run's last phase requires every stale credit to be moved
-  within a round of the table under a one-bank load, and passes.
-- Clock wire below clock gates (R39): the flow's trunk selection and the
-  clock-trunk report follow the clock through gates, both levels are routed
-  with the widened trunk, and the report has no miss; its bad input, a net
-  below a gate moved off the trunk layers, is caught.
-- The SLVT share is measured on both routed layouts against 28%, with a bad
-  input, and CI now runs the coverage check at both levels.
-- The ECO takes out hold buffers from the tree stage on paths short of its
-  setup margin where the endpoint keeps its hold margin, and the hold
-  repair puts back what is needed. The partition's setup went from -2.5 ps
-  (PR29) to +2.4 ps.
-
-Open, in signoff/pending where a project check fails:
-
-- `clock-transition`: the worst clock net is 72.9 ps at SS and 61.2 ps at
-  TT at the top (a BUFx8 driving twelve leaf buffers and the clock buffers
-  of two policer banks), and 60.6 ps at SS in the partition (a net below a
-  clock gate), against 60 ps. They were 54.6 and 56.5 ps in TR32 and PR27.
-  The flow repairs no clock net to this limit. On the same database the
-  flow's own view reads 71.4 ps at the top's net, and 53.7 ps with its
-  driver resized to BUFx16f, so the next step is a clock-transition round
-  in the ECO.
-- `clock-balance` (R32): the partition clock pins' mean against the views'
-  latency is -13.7 ps at SS, +3.4 ps at TT and +14.6 ps at FF, and their
-  spread 5.1 ps at SS, against 5 ps. The branch wire and the partition's
-  tree scale less from SS to FF than the top's cells, so the offsets at SS
-  and FF stay 28.3 ps apart and no choice of delay cells meets both. Three
-  layouts of the delay were tried (TR20, TR21, TR22 in
-  runs/r7_grid_and_branch.rst). Flat timing passes with this offset.
-- Margin, an aim and not a limit: the partition keeps +2.4 ps on its
-  top-facing inputs in its own run against 10 ps (tried: a repair margin,
-  an RTL late-select and sink clustering, runs/r5_closure.rst, and the
-  ECO's hold-buffer rule); the top keeps +8.1 ps and flat timing +12.6 ps.
+- `clock-balance` (R32, in signoff/pending): on TR38 the partition clock pins' mean against the views' latency was
+  -13.7 ps at SS, +3.4 ps at TT and +14.6 ps at FF, and their spread 5.1 ps
+  at SS, against 5 ps; it has not been run on TR41, whose tree is new. The branch
+  wire and the partition's tree scale less from SS to FF than the top's
+  cells, so the offsets at SS and FF stay about 28 ps apart and no choice
+  of delay cells meets both; three layouts of the delay were tried (TR20,
+  TR21, TR22 in runs/r7_grid_and_branch.rst). Flat timing passes with this
+  offset.
+- Margin, an aim and not a limit: the top keeps +1.1 ps of setup on the MAC
+  ready inputs into the partitions and the partition +2.4 ps on its
+  top-facing inputs, against 10 ps. The partition's clock repeaters delay
+  the registers below them, and its hold repair holds 9,004 delay cells,
+  1,301 more than PR31.
 - Mutant survivors: top 16, 92 and 106, partition 105, each with its reason
   in the specification's verification section; draw 92 is proved equal to
   the design by the project's own miter, and the proofs of 16, 105 and of
-  the scrub-wait mutation (draw 106, draw 101 on the earlier policer) gave
-  no answer. The rates pass their limits.
+  the scrub-wait mutation (draw 106) gave no answer. The rates pass their
+  limits.
+- The top's whole sign-off (TR41) and the own checks of both levels were
+  not completed on these layouts; no release run (`--release`) has been
+  made, and release 1.0 (7a1fcfb) is unchanged.
+- The wrap run (`make bench-run TEST=wrap`) and the mutant proofs in
+  tests/cases/mutant_formal last ran on earlier RTL (dd5fc98 and the
+  policer before it).
 - The top's timing-driven global placement spread the output arbiter in two
-  of five trials of these RTL changes (TR34, TR36), whenever its first
-  timing pass found negative slack. The signed-off layout does not show it,
-  but a small RTL change can.
+  trials (TR34, TR36), whenever its first timing pass found negative slack.
+  The signed-off layout does not show it, but a small change can.
+
+The ECO's clock-transition round is part of the flow (flow/common.tcl,
+`repair_clock_slews`); no ECO script or metal patch stands outside the
+build.
 
 RTL freeze: the RTL was frozen at 58df573. The mends of R36 to R38 changed
 rtl/desc_queue.sv and rtl/policer.sv after freeze (dd5fc98, 8a2eb14,
 30ecbcb), and both levels were laid out again from the changed RTL in new
-runs rather than by an ECO on the frozen database, so no ECO script or
-patch belongs to them and none is kept. The die was 623.808 x 311.850 um
+runs rather than by an ECO on the frozen database. The die was 623.808 x 311.850 um
 at freeze and is 632.448 x 316.170 um, since the MAC buffer band (853d58b)
 raised the partitions by 4.32 um and the west and east margins grew by the
 same amount. Each partition is 149.472 x 225.180 um.
@@ -157,8 +142,8 @@ handoff-all`: for each level the GDS, the LEF abstract, Liberty views at SS
 (with the long-life grade), TT and FF, the routed netlist, SPEF for each
 corner, the SDC for each mode and the MAC pin order, with doc/integration.rst
 as the integration notes. The LEF and Liberty views are kept in views/ and
-equal the rebuilt ones of e3d1056 (sign-off's rebuilt check, PR31 and
-TR38); release 1.0's views are those of 7a1fcfb. For release 1.0, `make
+equal the rebuilt ones of 8b52432 (sign-off's rebuilt check, 4 of 4 at
+each level, PR33 and TR41); release 1.0's views are those of 7a1fcfb. For release 1.0, `make
 handoff-all` from a clean checkout of 8450882 built both sets in 17 minutes,
 with every check of their read-back passed, LEF and Liberty views equal to
 views/ as they stood then and both GDS files equal byte for byte to those of
