@@ -15,9 +15,10 @@ provide the placement, clocks, resets, supplies and port timing given here.
 
 Measured figures come from the layouts of runs TR38 (top) and PR31
 (partition) at commit e3d1056, one ``make signoff`` from a clean checkout,
-where they name those runs. The sign-off command passes on these layouts,
-but the block is not signed off, for the two project checks of section 10
-that fail (clock balance and clock transition). Release 1.0 (commit 7a1fcfb,
+where they name those runs. The current layouts are those of runs TR41 and
+PR33 (commit 8b52432), which add the ECO's clock-transition round; figures
+that name them, or the sign-off subsets TR40 and PR32 of the same layouts,
+are of these. The block is not signed off (section 10). Release 1.0 (commit 7a1fcfb,
 runs TR23 and PR20) is an earlier layout, with its figures in its own
 record. Figures that name runs TR20, TR11 (commit 762c8f7) and PR14 (commit
 76f305d) are of earlier layouts, whose outline, pins and scan chain order the
@@ -240,8 +241,9 @@ root (three LVT HB4 and three BUFx4 in a column about 8 um apart, each a row
 clear of the M6 straps, run TR38), so that its insertion delay matches the
 mean of ``core_clk`` and the offset at the ports reaches the registers
 unchanged. The clock transition at the registers is at most 36.6 ps at TT
-(sign-off, TR38), but one clock net of each level exceeds 60 ps (section
-10).
+(sign-off, TR38). On the current layouts every clock net is within 60 ps:
+at most 52.8 ps at SS at the top (TR40) and 51.9 ps in the partition
+(PR32), by ``make clock-transition``.
 
 5.3 Partition clock pins
 ------------------------
@@ -568,28 +570,20 @@ switch_core  TR38    Every check at SS, TT and FF passed, manifest written
 10. Known limits
 ================
 
-The limits below are open on the layouts of runs PR31 and TR38 (commit
-e3d1056). Each names the run that showed it.
+The limits below are open. Each names the run that showed it.
 
-- The block is not signed off. The sign-off command passed at both levels
-  in the clean run PR31 and TR38, and every project check but two passed.
-  Clock balance and clock transition fail (the two items below), and both
-  stand in the block's pending list with their figures. No release run
-  has been made on these layouts.
+- The block is not signed off. On the current layouts the sign-off command
+  passed for the partition (PR33); the top's run (TR41) had passed 28
+  checks with none failed when it was cut off, and the project's own checks
+  were not run on them. Clock balance failed on TR38 and stands in the
+  block's pending list. No release run has been made on these layouts.
 - The partitions' registers stand 13.7 ps before the top's at SS and 3.4
   and 14.6 ps after them at TT and FF, and the spread of the partition
   clock pins is 5.1 ps at SS, against 5 ps for each (section 5.3, TR38).
-- The worst clock net of the top reaches 72.9 ps at SS and 61.2 ps at TT
-  (``clknet_4_7__f_clk``, a BUFx8 that drives twelve leaf buffers and the
-  SRAM clock buffers of two policer banks), and that of the partition
-  60.6 ps at SS (``clknet_0__11246_``, below a clock gate), against the
-  60 ps limit on clock nets (``make clock-transition``, TR38 and PR31).
-  The flow repairs no clock net to this limit.
-- The margins at SS are thin: the top keeps +8.1 ps of setup, on the MAC
-  ready ``mac_tx_tready[11]`` into partition 2, and the paths that cross
-  into the partitions keep +12.6 ps in flat timing (TR38); the partition
-  keeps +2.4 ps on its top-facing inputs and +19.9 ps on its MAC inputs in
-  its own run (PR31).
+- The margins at SS are thin: the top keeps +1.1 ps of setup, on the MAC
+  ready ``mac_tx_tready[10]`` into partition 2 (TR40); the partition keeps
+  +2.4 ps on its top-facing inputs in its own run (PR33). Flat timing
+  across the hierarchy was last run on TR38 (+12.6 ps).
 - Sign-off's DRC draws a share of each die's windows (69 of 345 in the
   partition, PR31, and 410 of 2,048 at the top, TR38); the other windows
   were not checked.
