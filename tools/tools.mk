@@ -27,14 +27,18 @@ endef
 # Layout and timing (laypnr)
 # ----------------------------------------------------------------------------
 # Global route holds the clock trunk nets to the trunk layers with laypnr's
-# set_net_routing, in a hook of its own.
+# set_net_routing, in a hook of its own. The ECO routes again, with the
+# routing hook, the trunk nets that its routes took off those layers
+# (report_net_routing and detailed_route -first_nets).
 TRUNK_ROUTING_HOOK := tools/trunk_routing.tcl
+TRUNK_REROUTE_HOOK := tools/trunk_reroute.tcl
 
 # $(call layout_run,SCRIPT,LOG,FURTHER SETTINGS)
 define layout_run
 	env LAYOUT_DIR=$(BUILD_DIR) NETLIST=$(BUILD_DIR)/synth.v SDC=$(SDC_LAYOUT) \
 	    PARTITION_VIEWS=$(PARTITION_VIEWS) LEVEL=$(LEVEL) \
-	    TRUNK_ROUTING_HOOK=$(CURDIR)/$(TRUNK_ROUTING_HOOK) $(3) \
+	    TRUNK_ROUTING_HOOK=$(CURDIR)/$(TRUNK_ROUTING_HOOK) \
+	    TRUNK_REROUTE_HOOK=$(CURDIR)/$(TRUNK_REROUTE_HOOK) $(3) \
 	  laypnr -no_init -no_splash -exit -threads $(TOOL_THREADS) -log $(2) \
 	  $(1) > /dev/null || { tail -20 $(2); exit 1; }
 endef
