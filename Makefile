@@ -120,7 +120,9 @@ $(eval $(call layout_rules,cts,place_detail.odb))
 # Global route sources the trunk routing hook.
 $(eval $(call layout_rules,route_global,cts.odb,$(TRUNK_ROUTING_HOOK)))
 $(eval $(call layout_rules,route_detail,route_global.odb))
-$(eval $(call layout_rules,eco,route_detail.odb))
+# The ECO sources the trunk routing hook in its rounds and the trunk reroute
+# hook after them.
+$(eval $(call layout_rules,eco,route_detail.odb,$(TRUNK_ROUTING_HOOK) $(TRUNK_REROUTE_HOOK)))
 
 # The ECO stage, which repairs what the extracted layout still misses, also
 # writes final.odb and final.def.

@@ -54,6 +54,10 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses > 0 || $clock_misses > 0
   puts "eco: nothing to repair"
 }
 
+# A clock trunk net that the rounds' routes took off the trunk layers is
+# routed again, ahead of its neighbours, before the last checks.
+run_hook TRUNK_REROUTE_HOOK required
+
 # A slew miss that the rounds leave stops the stage, since the layout would
 # fail sign-off's electrical check.
 extract_parasitics -for_timing -ext_model_file $rules
