@@ -96,22 +96,26 @@ $(BUILD_DIR)/synth_timing.txt: $(BUILD_DIR)/synth_timing.stamp
 # are timed and repaired for hold along with the functional ones.
 LAYOUT_INPUTS := flow/common.tcl flow/$(LEVEL)/setup.tcl $(CONSTRAINTS) views/mac_pin_order.csv
 
+# Every stage of the top reads the partition's abstract, timing views and
+# clock insertion, so each stage's stamp holds them: a change of the
+# partition's timing alone, which leaves the floorplan as it was, still
+# redoes the top's placement, tree, routes and ECO.
+ifeq ($(LEVEL),switch_core)
+  PARTITION_INPUTS := $(PARTITION_LEF) $(PARTITION_SLOW) $(PARTITION_FAST) $(PARTITION_TYPICAL) \
+                      $(PARTITION_INSERTION)
+endif
+
 # $(call layout_rules,STAGE,PREVIOUS OUTPUT,FURTHER INPUTS)
 define layout_rules
-$(BUILD_DIR)/$(1).stamp: $(BUILD_DIR)/$(2) $(3) FORCE
+$(BUILD_DIR)/$(1).stamp: $(BUILD_DIR)/$(2) $(3) $(PARTITION_INPUTS) FORCE
 	$$(call stamp,--setting "tool $(LAYOUT_VERSION)" --setting "sdc $(SDC_LAYOUT)" \
-	  $(LAYOUT_INPUTS) flow/$(LEVEL)/$(1).tcl $(BUILD_DIR)/$(2) $(3))
+	  $(LAYOUT_INPUTS) flow/$(LEVEL)/$(1).tcl $(BUILD_DIR)/$(2) $(3) $(PARTITION_INPUTS))
 
 $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 	$$(call layout_stage,$(1))
 endef
 
-ifeq ($(LEVEL),switch_core)
-  FLOORPLAN_INPUTS := $(PARTITION_LEF) $(PARTITION_SLOW) $(PARTITION_FAST) $(PARTITION_TYPICAL) \
-                      $(PARTITION_INSERTION)
-endif
-
-$(eval $(call layout_rules,floorplan,synth.v,$(wildcard flow/$(LEVEL)/pdn.tcl) $(FLOORPLAN_INPUTS)))
+$(eval $(call layout_rules,floorplan,synth.v,$(wildcard flow/$(LEVEL)/pdn.tcl)))
 $(eval $(call layout_rules,scan_swap,floorplan.odb))
 $(eval $(call layout_rules,place_global,scan_swap.odb))
 $(eval $(call layout_rules,scan_stitch,place_global.odb))
