@@ -567,3 +567,16 @@ layouts are recorded in runs/r13_rtl_mends.rst.
        the trunk layers.
      - ``make clock-transition`` on both levels, with its bad input, and
        ``make clock-trunk`` for the repeaters' nets.
+   * - R41
+     - The trunk routing rule holds the clock trunk nets to the trunk
+       layers only as far as the router can. In the partition's ECO, a
+       buffer net that the timing repair added took the M5 track of a
+       trunk net, which then jogged 0.10 um on M4; the clock-trunk report
+       counted one miss on that layout (PR33), and no stage mended it.
+     - Medium
+     - After its rounds the ECO routes again every trunk net that the
+       router reports off its layers, with the wires of the signal nets
+       within 1.5 um of the off-layer pieces taken up, and routes the
+       trunk nets first; a net still off its layers after three tries
+       stops the stage.
+     - ``make clock-trunk`` on both levels, and ``make clock-trunk-bad``.
