@@ -91,6 +91,11 @@ set hold_margin         8
 set slew_margin         20
 # Setup slack that the last repair on the routed layout aims for
 set eco_setup_margin    3
+# Setup slack that the MAC inputs into the partitions keep on the extracted
+# layout, and the cells, least delay first, of which the ECO may put one
+# ahead of the partition branch (flow/switch_core/eco.tcl)
+set partition_branch_margin 5
+set partition_branch_cells  {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 # Slew in ps below which the ECO leaves a data net's driver, and its rounds.
 # The top's later rounds left the router unable to close the strip's south
 # edge, so it takes one.
