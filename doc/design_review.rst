@@ -580,3 +580,22 @@ layouts are recorded in runs/r13_rtl_mends.rst.
        trunk nets first; a net still off its layers after three tries
        stops the stage.
      - ``make clock-trunk`` on both levels, and ``make clock-trunk-bad``.
+   * - R42
+     - The MAC inputs' budgets count from the mean clock arrival at the
+       top's registers, so the setup of those that enter the partitions
+       rests on the partition branch arriving late enough against the top's
+       tree.
+       No stage held that margin: the tree stage balances the branch to the
+       views' mean, and the ECO's clock round, which changes the top's tree,
+       left the branch unchanged. On new partition views the top's layout
+       missed setup on ``mac_tx_tready[10]`` into partition 2 at SS
+       (-9.9 ps, TR42).
+     - Medium
+     - Before its rounds, where the MAC inputs into the partitions keep less
+       than 5 ps, the top's ECO puts one buffer ahead of the partition
+       branch, of the cell that leaves the most spare over those inputs
+       (less 5 ps), the paths launched by the partitions (less 3 ps) and
+       hold into the partitions (less 8 ps), and routes and extracts again.
+     - Sign-off's slack check of the top, ``make flat-timing``, and
+       ``make clock-balance``, which reads the partition pins' arrival
+       that the buffer moves.

@@ -27,7 +27,10 @@ own extraction after the ECO, and TR35 ran with the policer of dd5fc98 on top
 of 1df5420. PR32 and TR40 are sign-off subsets and TR39 the flow's own
 extraction after a trial ECO on TR38's database. TR41 was cut off by the
 session's end in its routing check, after 28 passed checks; its slack
-figures are TR40's, on the same layout.
+figures are TR40's, on the same layout. PR34, TR42 and TR44 are sign-off
+subsets (parasitics, slack, electrical); TR43 was stopped after its first
+checks, once TR42 had shown its setup miss, and TR45, on the same top
+layout as TR44, was cut off with the machine after its mutant check.
 
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================
 Run   Commit        Level        Stage reached    WNS ps    TNS ps    Hold ps   Overflow  DRC    Cells        Record
@@ -101,4 +104,10 @@ TR39  2799b55       switch_core  ECO (trial)      +15.4     0         +11.4     
 TR40  2799b55       switch_core  sign-off subset  +1.1      0         +11.2     0         --     --           r14_clock_transition.rst
 PR33  8b52432       port_group   sign-off         +2.4      0         +9.1      0         0      61,005       r14_clock_transition.rst
 TR41  8b52432       switch_core  sign-off (cut)   +1.1      0         +11.2     0         0      74,977       r14_clock_transition.rst
+PR34  f4d8592       port_group   sign-off subset  +2.4      0         +9.1      0         --     --           r15_trunk_reroute.rst
+TR42  f4d8592       switch_core  sign-off subset  -9.9      --        +10.4     0         --     --           r15_trunk_reroute.rst
+PR35  47a14a3       port_group   sign-off         +2.4      0         +9.1      0         0      61,005       r15_trunk_reroute.rst
+TR43  47a14a3       switch_core  sign-off (stop)  --        --        --        0         --     --           r15_trunk_reroute.rst
+TR44  e86c6e4       switch_core  sign-off subset  +20.2     0         +10.4     0         --     --           r15_trunk_reroute.rst
+TR45  18fd4ad       switch_core  sign-off (cut)   --        --        --        0         --     --           r15_trunk_reroute.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

@@ -88,3 +88,87 @@ net, ``clknet_leaf_1_clk``, and 153 neighbours again. The flow read
 -10.35 ps after the ECO, against -6.46 ps on TR40. One clock net stays
 above the 55 ps target on the estimate (``clknet_4_16__f_clk``, 58.1 ps).
 The clock-trunk report reads 88 nets and 0 misses.
+
+Sign-off subsets on these layouts (parasitics, slack, electrical):
+
+=====  =====================  =====================  ==========================
+Run    Setup, SS (TT, FF)     Hold, worst            Clock trunk (own check)
+=====  =====================  =====================  ==========================
+PR34   +2.355 ps (pass)       +9.126 ps (SS)         711 nets, 0 misses
+TR42   -9.9 ps (FAIL)         +10.4 ps (FF)          88 nets, 0 misses
+=====  =====================  =====================  ==========================
+
+PR34's own clock-transition check read 51.9, 46.6 and 45.5 ps at SS, TT
+and FF on its worst clock net, as PR32 had.
+
+4. The top's miss on the MAC ready inputs
+=========================================
+
+TR42 missed setup at SS on four of 18,459 endpoints, the worst
+``mac_tx_tready[10]`` into ``u_port_group2`` at -9.9 ps. The path runs
+from the top's input port into the partition; its budget is the port's
+input delay, counted from the mean clock arrival at the top's registers,
+against the partition's capture, which the view gives from its clock pin.
+Against TR40, the reference of that mean at the top rose from 456.0 to
+466.3 ps, while the partition clock pin's arrival stayed at 152.3 ps
+(152.7 in TR40) and the view's setup at 222.7 ps (222.5). The top's tree
+had moved by the ECO's clock round on a tree whose nets had all changed
+with the new views, and the partition branch no longer came late enough
+for these inputs.
+
+TR43, the top of the clean run of 47a14a3 (PR35 below), was the same
+layout as TR42 and was stopped after its first checks (lock and rebuilt
+views passed).
+
+The partition of that clean run, PR35, is the layout of PR34 byte for
+byte (final DEF and GDS), and its whole sign-off passed:
+
+.. code-block:: text
+
+   PR35  port_group  SIGNOFF PASS  29 checks (lock compared)
+   setup   +2.355 ps SS   +60.9 ps TT   +81.8 ps FF
+   hold    +9.126 ps SS   +15.5 ps TT   +9.8 ps FF
+   static drop 0.20% (1.4 mV)   power 84.2 mW (workload, TT, estimate)
+   mutants 100% all, 95% control (survivor 105)
+   coverage lines 99.47%, branches 99.08%
+   61,005 placed cells, SLVT 5.8%, cell area 8,700 um2, wire 408,535 um
+
+5. The partition branch delayed
+===============================
+
+The top's ECO now weighs, before its rounds, a buffer on the partition
+branch (flow/switch_core/eco.tcl, ``delay_partition_branch``). Where the
+MAC inputs into the partitions keep less than 5 ps of setup on the
+extracted layout, it puts a buffer ``partition_clkbuf_delay`` between the
+clock port's buffer and the branch's first buffer
+(``partition_clkbuf_port``), so that the four partition pins are clocked
+later together. It tries four cells and keeps the one with the most spare
+over three margins: the MAC inputs less 5 ps, the paths launched by the
+partitions less 3 ps, and hold into the partitions less 8 ps. It then
+routes the two nets again and extracts the layout once more. Its report
+on TR44 (build of e86c6e4; the clean run of c501501 below wrote the same
+lines):
+
+.. code-block:: text
+
+   no buffer: spare -16.7 ps; MAC inputs into the partitions -11.7 ps, launched by the partitions 42.6 ps, hold into the partitions 38.0 ps
+   BUFx2_ASAP7_75t_SL: spare 5.0 ps; MAC inputs into the partitions 10.0 ps, launched by the partitions 22.2 ps, hold into the partitions 25.2 ps
+   BUFx4_ASAP7_75t_L: spare 10.0 ps; MAC inputs into the partitions 18.1 ps, launched by the partitions 13.0 ps, hold into the partitions 20.5 ps
+   BUFx2_ASAP7_75t_L: spare 9.6 ps; MAC inputs into the partitions 14.6 ps, launched by the partitions 16.1 ps, hold into the partitions 23.2 ps
+   BUFx2_ASAP7_75t_R: spare 3.2 ps; MAC inputs into the partitions 22.3 ps, launched by the partitions 6.2 ps, hold into the partitions 19.9 ps
+   kept: BUFx4_ASAP7_75t_L
+
+These are the flow's figures on its own extraction. The buffer moves slack
+from the paths that the partitions launch to those that they capture: the
+partition-launched paths give up 29.6 ps of their 42.6 ps. After the
+ECO's rounds the flow read +16.8 ps of setup and +10.4 ps of hold. The
+ECO's clock round left one clock net above its 55 ps target on the
+estimate (``clknet_4_16__f_clk``, 58.1 ps), within the 60 ps limit.
+
+TR44's sign-off subset (parasitics, slack, electrical) passed:
+
+.. code-block:: text
+
+   setup   +20.2 ps SS   +229.9 ps TT   +307.9 ps FF
+           next path: u_port_group2 into u_policer.slot_in_range[10], +21.0 ps
+   hold    +10.4 ps FF   +15.5 ps TT   +23.1 ps SS
