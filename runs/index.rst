@@ -110,4 +110,6 @@ PR35  47a14a3       port_group   sign-off         +2.4      0         +9.1      
 TR43  47a14a3       switch_core  sign-off (stop)  --        --        --        0         --     --           r15_trunk_reroute.rst
 TR44  e86c6e4       switch_core  sign-off subset  +20.2     0         +10.4     0         --     --           r15_trunk_reroute.rst
 TR45  18fd4ad       switch_core  sign-off (cut)   --        --        --        0         --     --           r15_trunk_reroute.rst
+PR36  c501501       port_group   sign-off         +2.4      0         +9.1      0         0      61,005       r15_trunk_reroute.rst
+TR46  c501501       switch_core  sign-off         +20.2     0         +10.4     0         0      75,496       r15_trunk_reroute.rst
 ====  ============  ===========  ===============  ========  ========  ========  ========  =====  ===========  ============================

@@ -2,10 +2,9 @@
 .. r15_trunk_reroute.rst   Clock trunk nets routed again after the ECO
 .. ===========================================================================
 
-==============================================================================
-Runs PR34, PR35 and TR42 to TR45: clock trunk routed again after the ECO, and
-the partition branch delayed
-==============================================================================
+============================================================================
+Runs PR34 to PR36 and TR42 to TR46: trunk reroute and partition branch delay
+============================================================================
 
 The layouts of the clean run of 8b52432 (PR33, TR41;
 runs/r14_clock_transition.rst) held every clock net to the 60 ps
@@ -47,16 +46,16 @@ top's report had no miss.
 Trials on PR33's ECO database, in a scratch session that loaded it,
 removed the fill, ran the hook and filled again:
 
-===================================================================  ==========================
-Trial                                                                Result
-===================================================================  ==========================
-The trunk net's wire destroyed and routed again, three times         the same jog each time;
-                                                                     the hook stopped
-The same, routed as ``-first_nets``                                  the same jog
-The same, routed as ``-first_nets`` without timing                   the same jog
-The trunk net and the 157 signal nets with trunk-layer wire within   on M5 and M6 at the first
-1.5 um of the jog destroyed; the trunk net routed as ``-first_nets``  try, no violation
-===================================================================  ==========================
+======================================================================  ==========================
+Trial                                                                   Result
+======================================================================  ==========================
+The trunk net's wire destroyed and routed again, three times            the same jog each time;
+                                                                        the hook stopped
+The same, routed as ``-first_nets``                                     the same jog
+The same, routed as ``-first_nets`` without timing                      the same jog
+The trunk net and the 157 signal nets with trunk-layer wire within      on M5 and M6 at the first
+1.5 um of the jog destroyed; the trunk net routed as ``-first_nets``    try, no violation
+======================================================================  ==========================
 
 The last form is the hook (tools/trunk_reroute.tcl). Each level's ECO runs
 it once after its rounds, before the final slew check and reports. Where no
@@ -172,3 +171,124 @@ TR44's sign-off subset (parasitics, slack, electrical) passed:
    setup   +20.2 ps SS   +229.9 ps TT   +307.9 ps FF
            next path: u_port_group2 into u_policer.slot_in_range[10], +21.0 ps
    hold    +10.4 ps FF   +15.5 ps TT   +23.1 ps SS
+
+6. Clean run of c501501 (PR36, TR46)
+====================================
+
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of c501501,
+with build/ linked to an empty folder and the locked limits beside the
+clone, so that the lock check compared them. Commit c501501 differs from
+18fd4ad (the views of TR44) only in this record and the pictures. Both
+levels were built from synthesis on: the partition's final DEF and GDS
+equal PR34's and PR35's, and the top's equal TR44's, byte for byte
+(md5 of the final DEF: partition 88911caf..., top 27bc4c88...). A
+first clean run of 18fd4ad (TR45) was cut off with its machine after its
+mutant check, with no verdict.
+
+.. code-block:: text
+
+   PR36  port_group   SIGNOFF PASS  29 passed; not applicable: frozen, antenna, levels, faults, record
+   TR46  switch_core  SIGNOFF PASS  30 passed; not applicable: frozen, antenna, faults, record
+
+============================  ============================  ============================
+Figure                        PR36 (partition)              TR46 (top)
+============================  ============================  ============================
+Setup, SS / TT / FF           +2.4 / +60.9 / +81.8 ps       +20.2 / +229.9 / +307.9 ps
+Worst setup path, SS          input ``pol_rsp_mask[21]``    ``mac_tx_tready[10]`` into
+                                                            ``u_port_group2``
+Hold, SS / TT / FF            +9.1 / +15.5 / +9.8 ps        +23.1 / +15.5 / +10.4 ps
+Static drop, VDD / VSS        0.20% / 0.14%                 0.87% / 1.05% (limit 1.4%)
+Power, workload at TT         84.2 mW                       376.8 mW
+Mutants, all / control        100.0% / 95.0%                96.7% / 90.0%
+Coverage, lines / branches    99.5% / 99.1%                 99.3% / 98.4%
+Placed cells                  61,005                        75,496
+Cell area                     8,700 um2                     9,851 um2
+Wire                          408,535 um                    911,227 um
+DRC windows drawn             69 of 345                     410 of 2,048
+============================  ============================  ============================
+
+The top's figures other than the verdict equal TR44's subset where both
+ran. Power, drop and every SRAM path are estimates, since the SRAMs have
+only a typical view. The run took 13 minutes for the partition and 98
+minutes for the top's sign-off. ``make signoff`` then ran the own checks and
+ended with exit status 2, from the clock-balance check alone (section 7).
+The layout pictures in runs/pictures/ were drawn from this build.
+
+7. The project's own checks on PR36 and TR46
+============================================
+
+``make signoff`` ran every own check after both sign-off runs, in the same
+clean clone. The clock-transition, clock-balance and flat-timing checks
+also ran once earlier, from the working checkout on the same build, while
+the top's sign-off was still running: flat timing then failed for want of
+the top's sign-off report, as it must, with every path figure equal to the
+later run's.
+
+==========================  ==================================================================  =======
+Check                       Result                                                              Verdict
+==========================  ==================================================================  =======
+scan-shift                  partition 2 chains, 10,092 flops; top 11 chains, 48,455 flops,      pass
+                            5,101 shift cycles; no miss
+clock-trunk                 partition 711 nets, top 89 nets, 100.0% on the trunk layers,        pass
+                            no miss; the bad input gives 1 miss
+check-layout-final          floorplan, scan chains, layers: no miss at either level;            pass
+                            partition utilization 53.0% synthesized, 61.2% routed
+slvt-share                  partition 5.8%, top 15.7%; the all-SLVT copy gives 100.0%           pass
+check-pin-order             1,264 pins, no miss; the swapped copy gives 1 miss                  pass
+check-handoff-bad           the shifted tree paths are caught                                   pass
+check-view-ports            partition 493 inputs and 610 outputs, top 716 and 676, no miss      pass
+                            at SS, TT or FF, largest difference 0.84 ps; bad input caught
+reset-x-gates               both levels, 516 cycles, no miss                                    pass
+flat-timing                 setup +8.6 ps at SS (``mac_tx_tready[10]`` into partition 2),       pass
+                            hold +9.8 ps at FF, no failing path in either mode
+clock-balance               spread 1.2 / 1.2 / 1.1 ps; mean +11.1 / +19.4 / +25.2 ps at         FAIL
+                            SS / TT / FF against 5 ps
+clock-transition            worst clock net: partition 51.9 / 46.6 / 45.5 ps, top               pass
+                            50.2 / 45.2 / 44.6 ps at SS / TT / FF, against 60 ps
+==========================  ==================================================================  =======
+
+The clock-balance figures at the four pins:
+
+.. code-block:: text
+
+   clock_balance: corner=SS pins=190.2,189.8,189.0,189.3 spread=1.2 mean=189.6 top_register_mean=416.5 partition_insertion=238.0 assumed=178.5 offset=+11.1 result=FAIL
+   clock_balance: corner=TT pins=148.5,148.1,147.3,147.6 spread=1.2 mean=147.9 top_register_mean=308.9 partition_insertion=180.4 assumed=128.5 offset=+19.4 result=FAIL
+   clock_balance: corner=FF pins=128.7,128.3,127.6,127.9 spread=1.1 mean=128.1 top_register_mean=256.6 partition_insertion=153.7 assumed=102.9 offset=+25.2 result=FAIL
+
+On TR38 the offsets were -13.7, +3.4 and +14.6 ps and the spread 5.1 ps at
+SS. With the branch buffer and the new tree the mean moved 24.8 ps later
+at SS, and both the spread and the gap between the SS and FF offsets
+(14.1 ps, from 28.3) narrowed. The spread now meets its 5 ps; the mean
+misses at every corner where it met at TT before. The branch buffer was
+chosen for the MAC inputs' setup, not for the mean: the BUFx2 SLVT of the
+trial table would have left the MAC inputs +10.0 ps on the flow's figures
+and the mean nearer the views at SS, but it was not laid out, so its
+offsets are not known.
+
+The clock-balance row in signoff/pending is renewed with these figures.
+
+8. Weaknesses and what was not run
+==================================
+
+- The branch buffer moves slack from the paths that the partitions launch
+  to those that they capture (29.6 ps on the flow's figures), and moves the
+  clock-balance mean later at every corner.
+- The top's tree is rebuilt on every change of the partition's views. Its
+  slack on the MAC inputs moved by 11 ps between TR40 and TR42 with no
+  change of the top's own design; the branch buffer now absorbs such moves
+  only where they cost setup, and only up to its largest cell.
+- The ECO's branch-buffer trials judge the new buffer's two short nets
+  without extraction; sign-off then read +20.2 ps on the MAC inputs,
+  against 18.1 ps in the kept trial.
+- Flat timing counts the port budgets from the mean clock arrival over
+  every register, which the partitions' later registers pull later, where
+  the top's sign-off counts from the top's own registers. The MAC ready
+  inputs into partition 2 therefore read +8.6 ps flat against +20.2 ps in
+  the top's sign-off: the clock-balance offset costs the chip's budgets
+  that much.
+- The ECO's clock-transition round scales the wire's share by 1.3, a factor
+  taken from one layout's comparison; the partition's repeaters still hold
+  1,301 more hold delay cells than before them.
+- Mutant survivors 16, 92 and 106 (top) and 105 (partition) are as before.
+- Not run: a release run (``--release``) on these layouts, the wrap run and
+  the mutant proofs on the current RTL.
