@@ -13,12 +13,9 @@ the long-life grade applied. Its ports and registers are given in the
 interface document (Amsonia-SWC switching core: interface). The chip must
 provide the placement, clocks, resets, supplies and port timing given here.
 
-Measured figures come from the layouts of runs TR38 (top) and PR31
-(partition) at commit e3d1056, one ``make signoff`` from a clean checkout,
-where they name those runs. The current layouts are those of runs TR41 and
-PR33 (commit 8b52432), which add the ECO's clock-transition round; figures
-that name them, or the sign-off subsets TR40 and PR32 of the same layouts,
-are of these. The block is not signed off (section 10). Release 1.0 (commit 7a1fcfb,
+Measured figures come from the layouts of runs TR46 (top) and PR36
+(partition) at commit c501501, one ``make signoff`` from a clean checkout,
+where they name those runs. The block is not signed off (section 10). Release 1.0 (commit 7a1fcfb,
 runs TR23 and PR20) is an earlier layout, with its figures in its own
 record. Figures that name runs TR20, TR11 (commit 762c8f7) and PR14 (commit
 76f305d) are of earlier layouts, whose outline, pins and scan chain order the
@@ -226,24 +223,24 @@ at an ideal edge. The views' tables give the growth with the input
 transition, about 10 ps at SS for a 40 ps edge.
 
 ========  ======  =======================  ============================
-Clock     Corner  Sign-off mean (TR38)     Liberty tree paths (TR38)
+Clock     Corner  Sign-off mean (TR46)     Liberty tree paths (TR46)
 ========  ======  =======================  ============================
-core_clk  SS      418.9 ps                 353.6 to 409.5 ps
-core_clk  TT      308.0 ps                 281.1 to 316.8 ps
-core_clk  FF      253.5 ps                 232.5 to 276.6 ps
-axil_clk  SS      492.5 ps                 374.1 to 393.2 ps
-axil_clk  TT      363.4 ps                 268.1 to 281.6 ps
-axil_clk  FF      298.4 ps                 209.0 to 219.6 ps
+core_clk  SS      416.5 ps                 361.3 to 428.8 ps
+core_clk  TT      308.9 ps                 277.9 to 342.1 ps
+core_clk  FF      256.6 ps                 233.0 to 297.5 ps
+axil_clk  SS      490.0 ps                 374.7 to 392.9 ps
+axil_clk  TT      361.9 ps                 268.7 to 281.5 ps
+axil_clk  FF      297.3 ps                 209.6 to 219.6 ps
 ========  ======  =======================  ============================
 
 The layout builds the ``axil_clk`` latency up with six delay cells at its
 root (three LVT HB4 and three BUFx4 in a column about 8 um apart, each a row
-clear of the M6 straps, run TR38), so that its insertion delay matches the
+clear of the M6 straps, run TR46), so that its insertion delay matches the
 mean of ``core_clk`` and the offset at the ports reaches the registers
-unchanged. The clock transition at the registers is at most 36.6 ps at TT
-(sign-off, TR38). On the current layouts every clock net is within 60 ps:
-at most 52.8 ps at SS at the top (TR40) and 51.9 ps in the partition
-(PR32), by ``make clock-transition``.
+unchanged. The clock transition at the registers is at most 38.1 ps at TT
+(sign-off, TR46). Every clock net is within 60 ps: at most 50.2 ps at SS at
+the top (TR46) and 51.9 ps in the partition (PR36), by ``make
+clock-transition``.
 
 5.3 Partition clock pins
 ------------------------
@@ -254,34 +251,36 @@ root buffer midway along the row of pins, a repeater midway along each arm
 and a buffer midway between each pair, all BUFx24, with the same lengths of
 wire to every pin. Eight SLVT delay cells (BUFx4 and BUFx2) before the top's
 own tree root bring the top's registers to the partitions' mean at SS. The
-arrivals at the four pins, from the routed top and sign-off's parasitics
-with the grade's derates (``make clock-balance``, run TR38), are given in
-the table below.
+layout's ECO adds one more buffer, ``partition_clkbuf_delay`` (a BUFx4, LVT,
+in TR46), ahead of the branch's buffer at the clock port where the MAC
+inputs into the partitions would keep less than 5 ps of setup; it delays
+the four pins together (design review R42). The arrivals at the four pins,
+from the routed top and sign-off's parasitics with the grade's derates
+(``make clock-balance``, run TR46), are given in the table below.
 
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 Corner  Pin 0    Pin 1    Pin 2    Pin 3    Spread  Mean   Assumed by    Offset
                                                            the views
 ======  =======  =======  =======  =======  ======  =====  ============  ========
-SS      170.7    169.6    165.6    165.8    5.1     167.9  181.6         -13.7
-TT      134.4    133.3    129.4    129.7    5.0     131.7  128.3         +3.4
-FF      117.6    116.5    112.9    113.1    4.7     115.1  100.5         +14.6
+SS      190.2    189.8    189.0    189.3    1.2     189.6  178.5         +11.1
+TT      148.5    148.1    147.3    147.6    1.2     147.9  128.5         +19.4
+FF      128.7    128.3    127.6    127.9    1.1     128.1  102.9         +25.2
 ======  =======  =======  =======  =======  ======  =====  ============  ========
 
 All figures are in ps. The assumed latency is the mean arrival at the top's
-registers less the partition's own insertion at that corner (237.3 ps at SS,
-179.7 ps at TT and 153.0 ps at FF). The spread misses its 5 ps aim by 0.1 ps
-at SS and meets it at TT and FF, and the mean misses it at SS and FF. The
-partitions' registers are clocked through the branch's wire and the
-partition's own tree, which scale less from SS to FF than the top's tree and
-delay cells, all of them cells, so a mean that matches at SS leaves the
-partitions' registers later than the top's at FF; no choice of delay cells
-closes that gap (runs/r7_grid_and_branch.rst). The layout aims at SS, where
-the MAC inputs into the partitions are timed against the top's mean, and its
-estimate at the tree stage runs off the routed arrival there (about 15 ps in
-run TR23). The partitions' registers therefore stand 13.7 ps before the
-top's at SS and 3.4 and 14.6 ps after them at TT and FF. Flat timing across
-the hierarchy passes at every corner and mode with this offset (setup +12.6
-ps at SS, hold +9.4 ps at FF, run TR38).
+registers less the partition's own insertion at that corner (238.0 ps at SS,
+180.4 ps at TT and 153.7 ps at FF). The spread meets its 5 ps aim at every
+corner, and the mean misses it at every corner. The partitions' registers
+are clocked through the branch's wire and the partition's own tree, which
+scale less from SS to FF than the top's tree and delay cells, all of them
+cells, so a mean that matches at SS leaves the partitions' registers later
+than the top's at FF; no choice of delay cells closes that gap
+(runs/r7_grid_and_branch.rst). The ECO's branch buffer then moves the mean
+later at every corner, since the MAC inputs into the partitions are timed
+from the top's mean to the partitions' registers. The partitions' registers
+therefore stand 11.1 ps after the top's at SS, 19.4 ps at TT and 25.2 ps at
+FF. Flat timing across the hierarchy passes at every corner and mode with
+this offset (setup +8.6 ps at SS, hold +9.8 ps at FF, run TR46).
 
 6. Resets
 =========
@@ -353,7 +352,7 @@ shift  1         10 ns on both ports           Held inactive inside  Pass the cl
 Capture cycles run with ``scan_en`` at 0 and are covered by the timing of mode
 ``func``. The 11 chains are stitched per level and per clock domain, so no
 chain needs a lockup latch. They are assigned as in the table below, with
-their lengths as stitched in the layouts of runs PR31 and TR38.
+their lengths as stitched in the layouts of runs PR36 and TR46.
 
 =======  =================  =================  ==========  ================
 Chain    Ports              Level              Clock       Flops per chain
@@ -370,7 +369,7 @@ Chain    Ports              Level              Clock       Flops per chain
 The block holds 48,455 scan flops in all. The longest chains set a load or
 unload of 5,046 shift cycles, 50.5 us at the 100 MHz scan clock. Chain 10
 shifts on ``axil_clk``, so both clock ports must take the scan clock during
-shift. A shift through all 11 chains of the stitched netlist of run TR38's
+shift. A shift through all 11 chains of the stitched netlist of run TR46's
 layout passed in simulation (5,101 shift cycles).
 
 8. Power
@@ -440,9 +439,9 @@ on top of it.
 ===========  =====  ===============  =============================  ===================
 Level        Share  At 0.63 V        Measured (estimate)            Run, analysis
 ===========  =====  ===============  =============================  ===================
-port_group   0.6%   3.8 mV per rail  0.20% (1.40 mV), worst rail    PR31, sign-off
-switch_core  1.4%   8.8 mV per rail  VDD 0.87% (6.06 mV), VSS       TR38, sign-off
-                                     1.05% (7.35 mV)
+port_group   0.6%   3.8 mV per rail  0.20% (1.40 mV), worst rail    PR36, sign-off
+switch_core  1.4%   8.8 mV per rail  VDD 0.87% (6.06 mV), VSS       TR46, sign-off
+                                     1.05% (7.36 mV)
 ===========  =====  ===============  =============================  ===================
 
 The partition's figure takes its 52 M6 pin shapes per rail as ideal
@@ -563,8 +562,8 @@ The state of the two sets is given in the table below.
 ===========  ======  ==============================================================
 Level        Run     Read-back
 ===========  ======  ==============================================================
-port_group   PR31    Every check at SS, TT and FF passed, manifest written
-switch_core  TR38    Every check at SS, TT and FF passed, manifest written
+port_group   PR36    Every check at SS, TT and FF passed, manifest written
+switch_core  TR46    Every check at SS, TT and FF passed, manifest written
 ===========  ======  ==============================================================
 
 10. Known limits
@@ -572,20 +571,20 @@ switch_core  TR38    Every check at SS, TT and FF passed, manifest written
 
 The limits below are open. Each names the run that showed it.
 
-- The block is not signed off. On the current layouts the sign-off command
-  passed for the partition (PR33); the top's run (TR41) had passed 28
-  checks with none failed when it was cut off, and the project's own checks
-  were not run on them. Clock balance failed on TR38 and stands in the
-  block's pending list. No release run has been made on these layouts.
-- The partitions' registers stand 13.7 ps before the top's at SS and 3.4
-  and 14.6 ps after them at TT and FF, and the spread of the partition
-  clock pins is 5.1 ps at SS, against 5 ps for each (section 5.3, TR38).
-- The margins at SS are thin: the top keeps +1.1 ps of setup, on the MAC
-  ready ``mac_tx_tready[10]`` into partition 2 (TR40); the partition keeps
-  +2.4 ps on its top-facing inputs in its own run (PR33). Flat timing
-  across the hierarchy was last run on TR38 (+12.6 ps).
+- The block is not signed off. The sign-off command passes at both levels
+  (PR36 and TR46, from a clean checkout of c501501), but the project's
+  clock-balance check fails and stands in the block's pending list. No
+  release run has been made on these layouts.
+- The partitions' registers stand 11.1 ps after the top's at SS, 19.4 ps at
+  TT and 25.2 ps at FF, against 5 ps; the spread of the partition clock pins
+  is 1.2 ps (section 5.3, TR46).
+- The partition keeps +2.4 ps of setup on its top-facing inputs in its own
+  run (PR36), against an aim of 10 ps. The top keeps +20.2 ps, on the MAC
+  ready ``mac_tx_tready[10]`` into partition 2 (TR46), and flat timing
+  across the hierarchy keeps +8.6 ps on the same inputs, since its port budgets count from
+  the mean over every register, the partitions' later registers included.
 - Sign-off's DRC draws a share of each die's windows (69 of 345 in the
-  partition, PR31, and 410 of 2,048 at the top, TR38); the other windows
+  partition, PR36, and 410 of 2,048 at the top, TR46); the other windows
   were not checked.
 - A chip session that sources the grade applies its cell derates again to the
   delay arcs of the block's Liberty views, which already carry the derates of
