@@ -78,12 +78,12 @@ Open:
   missed the mean. Flat timing passes with this offset.
 - Margin, an aim and not a limit: the partition keeps +2.4 ps on its
   top-facing inputs in its own run against 10 ps; the top keeps +20.2 ps,
-  and flat timing +8.6 ps on the same inputs, since it counts the port budgets from
-  the mean over every register, which the partitions' later registers pull
-  later. The branch buffer gives the partition-launched
-  paths 29.6 ps less on the flow's figures. The partition's clock repeaters
-  delay the registers below them, and its hold repair holds 9,004 delay
-  cells, 1,301 more than before the repeaters.
+  and flat timing +8.6 ps on the same inputs, since it counts the port
+  budgets from the mean over every register, which the partitions' later
+  registers pull later. The branch buffer gives the partition-launched paths
+  29.6 ps less on the flow's figures. The partition's clock repeaters delay
+  the registers below them, and its hold repair holds 9,004 delay cells,
+  1,301 more than before the repeaters.
 - Mutant survivors: top 16, 92 and 106, partition 105, each with its reason
   in the specification's verification section; draw 92 is proved equal to
   the design by the project's own miter, and the proofs of 16, 105 and of
