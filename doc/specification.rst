@@ -603,7 +603,8 @@ Run                     Checks
                         behind a frame waiting in the input buffer, the reader
                         coming round a full descriptor queue to a sent frame
 ``+test=core_reset``    Core reset alone in mid-traffic, first access after it, an
-                        OKAY answer to a cut read only within six cycles
+                        OKAY answer to a cut read only within six cycles, TIME
+                        counted from 0 again after each core reset
 ``+test=axil_reset``    AXI4-Lite reset alone in mid-traffic, first access after it
 ``+test=table_race``    Register accesses that meet a lookup of the same entry
 ``+test=random``        Random traffic, masks, priorities and register accesses
@@ -793,3 +794,18 @@ the reader comes round the full queue. The priority run catches draw 18
 (every pending high-priority data word counted as waited) and draw 108
 (low-priority FIFO writes always ahead of reads) by frames that start one
 and two cycles late on lane 3.
+
+A fault in a reset value can stay hidden, because the bench starts every
+register at zero, so the reset at power-up gives the same values with the
+fault as without it. A fault in the time base's reset (the policer's
+``time_now`` left out of the core reset) is one such: the time base would
+then run on from its count before a core reset. The core reset run therefore
+reads TIME after each of its nine core resets and requires a value between
+the ticks counted from the reset's latest end to the request and those
+counted from ``rst_n`` rising to the answer. The reset's end follows
+``rst_n`` rising by at most 44 cycles, since the readies rise within 300
+cycles and the sweep takes 256 (interface, section 4.1). On the RTL of
+e6b9162 the run reads 285 or 286 ticks at 284 to 297 cycles after ``rst_n``
+rose, and passes. With that reset removed it fails at the first core reset,
+where TIME reads 1,296 against 239 to 297; with the time base's increment
+removed it fails there too, reading 0.

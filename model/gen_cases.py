@@ -59,6 +59,7 @@ OP_SAME_DELAYS = 0x1E
 OP_ARRIVAL_CREDIT = 0x1F
 OP_REPEAT = 0x20
 OP_SAME_ADMISSION = 0x21
+OP_TIME_AFTER_RESET = 0x22
 
 # A fragment refused at admission counts in DROP_FULL, one admitted in DROP_ERROR
 EITHER_COUNTERS = ("DROP_FULL", "DROP_ERROR")
@@ -477,6 +478,10 @@ class Case:
         word = address & 0xFFC
         if word in m.WRITABLE_BITS:
             self.registers[word] = data & m.WRITABLE_BITS[word]
+
+    def time_after_reset(self):
+        """Reads TIME, which the bench bounds by the ticks since the core reset."""
+        self.op(OP_TIME_AFTER_RESET, 0, self.tick_cycles(), RESET_END_REACH)
 
     def axil_reset(self, hold_cycles, mode, write_address, write_data, read_address):
         self.op(OP_AXIL_RESET, hold_cycles, write_address, write_data, read_address, mode)
@@ -2396,6 +2401,14 @@ def reader_lap(case):
 # Core reset
 # ----------------------------------------------------------------------------
 
+# The readies rise within 300 core cycles of rst_n rising, and the table sweep
+# that follows the reset's end takes 256 (interface, section 4.1), so the
+# reset ends at most 44 cycles after rst_n rises.
+READY_RISE_CYCLES = 300
+TABLE_SWEEP_CYCLES = 256
+RESET_END_REACH = READY_RISE_CYCLES - TABLE_SWEEP_CYCLES
+
+
 def case_core_reset():
     case = Case("core_reset", 10000, "core reset in mid-traffic")
 
@@ -2421,6 +2434,7 @@ def case_core_reset():
     first = case.core_reset(40, m.REG_WAIT_LIMIT, 0x0777, m.REG_TICK_CYCLES, 1)
     case.op(OP_CHECK_LAST, 0, m.RESET_VALUES[m.REG_TICK_CYCLES], 0xFFFFFFFF)
     case.op(OP_EXPECT_CUT, 0, 0xFF00)
+    case.time_after_reset()
     case.wait_idle()
     case.check_delivered(batch + first)
     for address in (m.REG_ID, m.REG_TICK_CYCLES, m.REG_WAIT_LIMIT, m.REG_RX_ENABLE,
@@ -2448,6 +2462,7 @@ def case_core_reset():
         case.write(m.REG_TICK_CYCLES, 5)
         case.core_reset(8, m.REG_TBL_DATA_LO, 0x5A5A0000 + delay, m.REG_TICK_CYCLES, 1 | delay << 8)
         case.op(OP_CHECK_LAST, 0, m.RESET_VALUES[m.REG_TICK_CYCLES], 0xFFFFFFFF)
+        case.time_after_reset()
         case.read(m.REG_TBL_DATA_LO)
         case.read(m.REG_ID)
     return case

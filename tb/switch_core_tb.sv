@@ -72,6 +72,7 @@ module switch_core_tb;
   localparam logic [7:0] OP_ARRIVAL_CREDIT  = 8'h1F;
   localparam logic [7:0] OP_REPEAT          = 8'h20;
   localparam logic [7:0] OP_SAME_ADMISSION  = 8'h21;
+  localparam logic [7:0] OP_TIME_AFTER_RESET = 8'h22;
 
   localparam int TIME_MASK = 32'h001F_FFFF;
   localparam int ARRIVAL_STAMP_CYCLE = 3;
@@ -1504,6 +1505,29 @@ module switch_core_tb;
         OP_DELAYS: report_delays(int'(b), int'(c), int'(a));
         OP_SAME_DELAYS: check_same_delays(int'(b), int'(c));
         OP_SAME_ADMISSION: check_same_admission(int'(b), int'(c));
+        // TIME after the last core reset, with b the TICK_CYCLES in force
+        // since then and c the cycles by which the reset's end may follow
+        // rst_n rising. TIME resets to 0 and advances one tick every b
+        // cycles from the reset's end, which comes no earlier than rst_n
+        // rising and at most c cycles after it (interface, sections 3.1 and
+        // 4.1). The value read lies between the ticks of the cycles from
+        // the reset's latest end to the request and those from rst_n rising
+        // to the answer.
+        OP_TIME_AFTER_RESET: begin
+          int asked;
+          int least;
+          int most;
+          asked = cycle - core_release_cycle;
+          axil_read(REG_TIME, data);
+          least = (asked - int'(c)) / int'(b) - 1;
+          if (least < 0)
+            least = 0;
+          most = (cycle - core_release_cycle) / int'(b) + 1;
+          $display("NOTE TIME reads %0d, %0d to %0d cycles after rst_n rose", data, asked,
+                   cycle - core_release_cycle);
+          if (data[31:21] !== '0 || int'(data) < least || int'(data) > most)
+            fail($sformatf("TIME reads %0d after the core reset, expected %0d to %0d", data, least, most));
+        end
         OP_ARRIVAL_CREDIT: arrival_credit(a[15:0], int'(b), int'(c), int'(d), e[0]);
         OP_RACE: race(a[15:0], int'(b), int'(c), int'(d[15:8]), int'(d[7:0]), int'(e));
         OP_SAME_CYCLE: begin
