@@ -89,6 +89,12 @@ Open:
   the design by the project's own miter, and the proofs of 16, 105 and of
   the scrub-wait mutation (draw 106) gave no answer. The rates pass their
   limits.
+- The whole sign-off last ran with the bench of c501501. Since then the core
+  reset run also reads TIME after each core reset (3d205df, specification,
+  verification section). On 3d205df `make test` passed (bench, coverage and
+  mutants at both levels, with the same survivors), and so did sign-off's
+  gatesim of the top (`--only gatesim`, 24 of 24 runs on the synthesised
+  and final netlists), on layouts rebuilt equal to TR46's byte for byte.
 - No release run (`--release`) has been made on these layouts, and release
   1.0 (7a1fcfb) is unchanged.
 - The wrap run (`make bench-run TEST=wrap`) and the mutant proofs in
@@ -158,8 +164,8 @@ sign-off command's design, bench, coverage and mutant checks on the top, the
 same on the partition with the pin-order check, and the partition's flow through
 global placement with its equivalence proof and floorplan check, the
 four-state reset run and the early sign-off run (constraints and taps) of
-both levels. `.ci/run` took 663 s (under its 20-minute aim) from a clean
-clone of c501501 with an empty HOME and an environment holding only the
+both levels. `.ci/run` took 661 s (under its 20-minute aim) from a clean
+clone of 3d205df with an empty HOME and an environment holding only the
 path.
 
 `make signoff` builds both levels to GDS and both hand-off sets, runs the
